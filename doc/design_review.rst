@@ -1,0 +1,178 @@
+====================================
+Donousa-RateEst design review record
+====================================
+
+The architecture plan was reviewed against the requirements before
+design work, by working concrete cases through it step by step and
+recomputing its area, pin, timing and throughput budgets. A second review
+of the fixed plan found R18 to R21. Every finding is fixed in the
+specification, or the reason for leaving it is given, and each has the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - On diagonal 9 of a 64x64 block, segment 0 overwrites its diagonal-7
+       history before segment 1 reads it, so lane 0 of segment 1 takes
+       (7, 2) as the top-left of (8, 1). About one pixel in ten of a
+       64x64 block gets a wrong context.
+     - high
+     - Segments stay top first and lane 7 of every segment keeps three
+       diagonals (slot d mod 3).
+     - reference model test, ``bench run rows``
+   * - R2
+     - A 4x4 stream with ``res_map_ready`` low for 50 cycles fills the
+       result path, and the next block end overwrites held counts while
+       ``map_ready`` is still high.
+     - high
+     - Credit admission. A walk starts only with a free result slot, so
+       back-pressure stops blocks between blocks and ``map_ready`` falls.
+     - ``bench run backpressure``
+   * - R3
+     - Chroma with U = {100, 100, 200} and cache {100, 200, 300} was
+       costed at 2 bits, where AV1 codes three flags and the second 100
+       as a delta-coded color (13 bits).
+     - medium
+     - Each cache entry marks the first unmarked color of equal value,
+       and every unmarked color is delta coded.
+     - ``bench run color``
+   * - R4
+     - A small block followed by a large one idles the walker (225 of
+       1,156 cycles for 64x64, 8x8, 16x64, 4x16, 64x16), since a block
+       is walked only once it is fully written.
+     - medium
+     - None in the memories, whose count is fixed. The specification
+       states the rate: a walk starts at the later of the previous walk's
+       end and its own write's end.
+     - ``bench run mixed``
+   * - R5
+     - A column of -20000 against reference (0, 0) falls in class 10
+       with an 11-bit offset, and the top bit was dropped.
+     - low
+     - Components of vectors, references and differences must be below
+       2^14 in magnitude, otherwise the cost is 2^24 - 1.
+     - ``bench run vector``
+   * - R6
+     - 4x4 blocks every 7 cycles used every cost-port cycle, so a table
+       write was never acknowledged or the cost unit lost a block.
+     - high
+     - Credits absorb a slip, and a table access takes a port cycle that
+       no costing uses. Superseded in part by R20.
+     - ``bench run tables``
+   * - R7
+     - From a random power-up state, or after a reset 300 cycles into a
+       64x64 block, the first block adds to stale counts.
+     - high
+     - The counters load instead of adding on a block's first cycle.
+     - ``bench run reset``, reset four-state simulation
+   * - R8
+     - With an entry register, a tree level and a registered ready,
+       ``map_ready`` stays high for the first cycles of reset, and a
+       closed clock gate could hide control registers from reset.
+     - medium
+     - Port handshake registers clear from the entry register, the
+       exact window and the fate of transfers in it are specified, and
+       every coarse gate is held open during reset.
+     - ``bench run reset``, reset four-state simulation
+   * - R9
+     - The bottom superblock row of a 1080p frame codes a 64x56 luma map,
+       which 3-bit size codes cannot describe.
+     - medium
+     - Width and height as size/4 - 1 in 4 bits each, and a fixed bank
+       stride of 32 words per column group.
+     - ``bench run shapes``
+   * - R10
+     - The largest legal cost is 1,044,799, below 2^21, so a saturation
+       arm is dead logic and an uncoverable branch.
+     - low
+     - No saturation logic, and the bound is stated.
+     - ``bench run worst``
+   * - R11
+     - Left free in mode ``func``, ``scan_en`` is a 490 ps input into
+       about 14,000 scan-enable pins.
+     - risk
+     - ``scan_en`` is held at 0 in ``func`` and timed in ``shift``.
+     - sign-off timing in both modes
+   * - R12
+     - The band east of the crossbar was 85% full at synthesis, over
+       100% once scan, clock tree and hold buffers are added.
+     - high
+     - Thin port strip, lanes under the middle of the bank rows,
+       counters split north-east and south-east, every region under 65%.
+     - first placement density map
+   * - R13
+     - A 36 um strip and a bank row needed 131.9 um in a 131.86 um core,
+       and 2 um platform halos left 1 um of rows in each bank channel.
+     - high
+     - A 15 um strip, pairs abutted back to back, channel halos of at
+       most 0.5 um.
+     - floorplan check
+   * - R14
+     - The cell rule and the estimate disagreed (54,000 cells at C = 4
+       made the rule pick C = 3), and speed mapping and hold buffers were
+       left out.
+     - medium
+     - Four multipliers a map, the estimate restated, the count defined
+       as synthesized logic cells, and macros, pins and outline derived
+       from C.
+     - first synthesis count
+   * - R15
+     - Upright south-row macros put the read pins against the core edge,
+       about 136 um from the lanes.
+     - low
+     - The south row is S and FS, so the read pins face the band in both
+       rows.
+     - bank access simulation, placement timing of the stage 4 to 5
+       paths
+   * - R16
+     - The first pin order put the map pins at y = 67 to 95 um, far from
+       the middle of the bank rows.
+     - low
+     - Order ``bv``, ``res_bv``, ``res_map``, ``map``, ``pal``,
+       ``res_color``, which puts them at about 89 to 118 um.
+     - floorplan check
+   * - R17
+     - The halves swapped at the walker's last issue, with two reads
+       still before the SRAM, so a write of the next block could meet a
+       read in a single-port macro.
+     - high
+     - The writer takes the freed half only when the last read has
+       passed stage 3, while the walker moves on at once.
+     - ``bench run mixed``, ``bench run random``, the bank's read and
+       write assertion in every bench run
+   * - R18
+     - With one pooled credit count, a 4x4 block could finish while
+       counts of earlier blocks still waited to be costed, and overwrite
+       them.
+     - high
+     - Separate holding and result credits, with three holding sets.
+     - ``bench run backpressure``, ``bench run tables``
+   * - R19
+     - After a reset in mid-block the sender continues the block, and the
+       writer takes its remaining groups as a new block, so the map stream
+       stays misaligned for good.
+     - high
+     - A first-group bit in ``map_tag``, and groups are discarded while
+       no block is open.
+     - ``bench run reset``
+   * - R20
+     - A continuous stream of small blocks kept the cost port busy, so a
+       table write could wait indefinitely.
+     - high
+     - A waiting table access takes the port between two costings, so
+       its wait is bounded.
+     - ``bench run tables``
+   * - R21
+     - Whether ``reg_req`` still high after ``reg_ack`` is a new request
+       was undefined, so a hub could get two accesses.
+     - medium
+     - The hub drops ``reg_req`` for a cycle, and the block ignores it
+       until it has sampled it low.
+     - ``bench run tables``

@@ -1,0 +1,727 @@
+=============================
+Donousa-RateEst specification
+=============================
+
+Design
+======
+
+Donousa-RateEst estimates the rate of AV1 palette and intra block copy
+(IntraBC) candidates for one encode pipe of the screen-content encoder.
+The mode-decision partition abuts the block on its west edge. It sends
+three independent streams (index maps of palette candidates, the palettes
+themselves, and sets of block vectors) and takes back the cost of each in
+units of 1/16 bit. An input stream waits only on its own result channel,
+and the results of a channel leave in the order of its inputs.
+
+The index-map path carries most of the logic. C candidate maps
+(parameter ``CANDIDATES``, 4 by default) of a block up to 64x64 arrive in
+groups of four columns by two rows. The input writer stores them in eight
+banks of ping-pong SRAMs, and a walker reads them back in anti-diagonal
+order, the order in which the entropy coder consumes them, eight pixels
+a cycle. Eight ranking lanes derive the color context and the rank of
+every pixel of every map, symbol counters accumulate them per context and
+rank, and the cost unit turns the counts into bits with cost tables held
+in SRAM. Palettes and block vectors are costed by two pipelines that
+accept one transfer a cycle. A register port on the north edge loads the
+cost tables between frames.
+
+::
+
+   west edge                                                              east
+   map_*  > skid > map_writer > index banks > crossbar > lanes > counters > index_cost > skid > res_map_*
+                                (8 x 2 SRAM)                               (C tables)
+   pal_*  > skid > color_cost  > skid > res_color_*
+   bv_*   > skid > vector_cost > skid > res_bv_*
+   reg_*  (north) > reg_block > cost tables, vector cost registers
+
+The block is flat, in ASAP7 at 1.125 GHz (889 ps) on one clock, with
+about 50,000 cells and 16 + C SRAM macros. Its ports and registers are
+given in the interface specification, which is the reference for
+verification at the boundary.
+
+Function
+========
+
+All costs are unsigned, in units of 1/16 bit, and 24 bits wide. The
+rules below are the rate rules of the AV1 Bitstream and Decoding Process
+Specification for the syntax elements that ``palette_mode_info()``,
+``palette_tokens()`` with ``get_palette_color_context()``, and
+``read_mv_component()`` code, reduced to what an encoder needs to compare
+candidates.
+
+Index maps
+----------
+
+The map that is coded is the on-screen part of the block, so its width W
+and height H are multiples of 4 from 4 to 64. Every pixel (r, c), row r
+and column c, holds a 3-bit palette index. Each of the C maps of a block
+has its own palette size n = code + 2, where code is its 3-bit size code.
+The plane (luma or chroma), the palette block-size context (0 to 6) and
+the palette mode context (0 to 2) are common to the block.
+
+Color context and rank
+----------------------
+
+For pixel (r, c) every color 0 to 7 starts with a score of 0. The left
+neighbor (r, c-1) adds 2 to its color when c > 0, the top neighbor
+(r-1, c) adds 2 when r > 0, and the top-left neighbor (r-1, c-1) adds 1
+when r > 0 and c > 0. The colors are then ordered with the nonzero scores
+first, by score descending and ties by color index ascending, followed by
+every zero-score color in ascending index. This is the order that the
+three selection steps of ``get_palette_color_context()`` produce, because
+at most three colors have a nonzero score.
+
+The hash is s0 + 2 s1 + 2 s2 over the scores at the first three positions,
+and it selects the context:
+
+======  =======
+hash    context
+======  =======
+2       0
+5       4
+6       3
+7       2
+8       1
+======  =======
+
+The rank of the pixel is the position of its own index in the order, 0 to
+7. A zero-score index x has rank x plus the number of nonzero-score colors
+above x. Every pixel except (0, 0) has at least one neighbor, so only the
+five hash values above occur for the pixels that are counted.
+
+Index cost
+----------
+
+Every pixel except (0, 0) is counted in bin (context, rank) of its map.
+With T[w].byte[b] the byte b (bits 8b+7 to 8b) of word w of the cost
+table, the cost of map k with size code s, index x at (0, 0), plane p
+(0 luma, 1 chroma), block-size context z and mode context y is::
+
+   cost_k = sum over (ctx, rank) of count[ctx][rank] x T[35p + 5s + ctx].byte[rank]
+          + 16 x U(x, s + 2)
+          + T[70 + 7p + z].byte[s]
+          + T[mode word].byte[2y + 1]
+
+   mode word = 84 + z for luma, 91 for chroma (whatever z is)
+
+   U(x, n): w = floor(log2 n) + 1, m = 2^w - n, U = w - 1 when x < m, else w
+
+The first term is the color index cost, the second the uniform code of
+the first index, the third the palette size, and the last the palette
+mode flag with value 1. The largest legal result is 4,095 x 255 + 64 +
+255 + 255 = 1,044,799, below 2^21, so the 24-bit result needs no
+saturation.
+
+Inputs outside the legal ranges are computed by the same formulas. Size
+code 7 gives n = 9 and reaches table words beyond the plane's range
+(the chroma index words for luma, the size words for chroma). An index at
+or above n takes the rank that the ordering rule gives it. A block-size
+context of 7 and a mode context of 3 address the words and bytes that the
+formulas give.
+
+Color cost
+----------
+
+One transfer carries one palette candidate: n = size code + 2 colors, up
+to 8, of plane A (Y for luma, U for chroma) and, for chroma, of plane B
+(V), with up to 16 cache entries of plane A. K = min(cache count, 16)
+entries are used.
+
+Cache flags. The cache entries are taken in order. Each entry costs one
+bit and marks the first unmarked plane-A color of equal value, if there
+is one. Flags stop as soon as n colors are marked, after the flag of the
+entry that marked the last one, or when the K entries are used. A repeated
+U value is marked only as often as the cache holds it.
+
+Plane A. The unmarked colors v0, v1, ... v(u-1), in palette order, are
+delta coded. With m = 1 for luma and m = 0 for chroma, and
+ceil_log2(x) = 0 for x < 2::
+
+   u = 0:   0 bits
+   u = 1:   10 bits
+   u >= 2:  10 + 2 + b0 + sum over i = 1 .. u-2 of min(b0, ceil_log2(1024 - m - v_i))
+
+   b0 = max(ceil_log2(maxd + 1 - m), 7),   maxd = max over i of (v_i - v_(i-1))
+
+The first delta (v1 - v0) costs b0 bits, and delta i (v(i+1) - v_i)
+costs the smaller of b0 and the width of the remaining range.
+
+Plane B (chroma only). The V colors are coded raw or by wrapped deltas,
+whichever is smaller, plus one bit for the choice::
+
+   bits_V = 1 + min(10 n, 2 + 10 + (bv + 1)(n - 1) - zeros)
+
+   d_i = min(|V_i - V_(i-1)|, 1024 - |V_i - V_(i-1)|),  i = 1 .. n-1
+   bv = max(ceil_log2(max d_i + 1), 6),  zeros = number of d_i equal to 0
+
+The cost is 16 x (flags + bits of plane A + bits of plane B).
+
+Size code 7 gives n = 9 with only 8 colors present. The hardware uses the
+8 colors for marking and coding and n = 9 where n appears in a formula,
+so the flags never stop on the marked count. A cache count above 16 is
+taken as 16.
+
+Vector cost
+-----------
+
+One transfer carries up to four block vectors (present where the mask
+bit is set) and two reference vectors. Components are 16-bit two's
+complement in 1/8 pel, row as component 0 and column as component 1.
+
+Each present vector takes the reference with the smaller sum of absolute
+differences, ``SAD_j = |row - ref_j.row| + |col - ref_j.col|``, and reference
+0 on a tie. The difference diff = vector - reference is formed without
+overflow (17 bits). When any component of the vector, of the chosen
+reference or of the difference has a magnitude of 2^14 or more, the
+vector cannot be coded, and its cost is 2^24 - 1 (the reference bit is
+still reported). Otherwise the cost is the joint cost plus, for each
+nonzero component v of the difference::
+
+   z = |v| - 1
+   class c = 10 when z >= 8192, else floor(log2(z >> 3)), with c = 0 when z < 16
+   offset o = z - (c > 0 ? 2 << (c + 2) : 0),  d = o >> 3
+   cost += sign[v < 0] + class[c] + (c = 0 ? class0[d & 1] : sum over i < c of bits[i][(d >> i) & 1])
+
+The joint is 0 when both components are zero, 1 for a nonzero column
+only, 2 for a nonzero row only and 3 for both. IntraBC vectors are whole
+pixels, so no fractional or high-precision bits are coded. An absent
+vector costs 0 and reports reference bit 0, and a transfer with a mask of
+0 still gives a result. The largest cost of a vector in range is
+255 + 2 x (2 x 255 + 10 x 255) = 6,375.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - job
+   * - port strip
+     - ``skid_buffer``
+     - Two-entry skid buffer on every west-edge channel, with ready,
+       valid and data driven from registers.
+   * - reset tree
+     - ``reset_tree``
+     - Entry register on ``rst_n`` and the registered tree to the units.
+   * - clock gates
+     - ``clock_gate``
+     - Wrapper of the kit's ICG, one per coarsely gated unit group.
+   * - input writer
+     - ``map_writer``
+     - First-group rule, group count, column words to the banks, owner
+       of the two halves.
+   * - index banks (8)
+     - ``index_bank``
+     - Two 256x32 SRAMs behind ``sram_256x32``, the bank address
+       register and the bank data register.
+   * - diagonal walker
+     - ``diag_walker``
+     - Anti-diagonal walk, one address per bank a cycle, control for
+       the crossbar.
+   * - crossbar
+     - ``lane_crossbar``
+     - Rotation of the bank outputs to the lanes, neighbor history.
+   * - ranking lanes (8)
+     - ``rank_lane``
+     - Context and rank of one pixel in every map.
+   * - symbol counters
+     - ``symbol_counter``
+     - 40 bins of 12 bits per map, each taking up to eight hits a cycle.
+   * - cost unit
+     - ``index_cost``
+     - Credits, descriptor FIFO, three holding sets, C cost tables in
+       128x64 SRAMs behind ``sram_128x64``, multipliers and the 4-entry
+       result queue.
+   * - color cost
+     - ``color_cost``
+     - Cache flags and delta codes of one palette candidate a cycle.
+   * - vector cost
+     - ``vector_cost``
+     - Four vectors a cycle with the 74 cost registers.
+   * - register block
+     - ``reg_block``
+     - Register port, table and vector-cost access, status.
+
+Input writer and banks
+----------------------
+
+A group holds columns 4k to 4k+3 of rows 2m and 2m+1 of all C maps, and
+the groups of a block arrive in raster order, so group g has column group
+k = g mod (W/4) and row pair m = g div (W/4). A block has (W/4)(H/2)
+groups. Column c = 4k + j goes to bank c mod 8 at address
+32 (c div 8) + m, whatever H is. The word is the 6C bits of the two pixels
+of rows 2m and 2m+1 in all C maps, zero-extended to 32 bits, with row 2m
+in the low 3C bits. The SRAMs have no write mask, so every write is a
+whole word. A 64x64 block fills one 256-word SRAM of every bank exactly.
+
+The writer registers its outputs one stage after the port skid buffer. A
+group is written to four banks in the cycle after it leaves the skid
+buffer, and a stream of groups is written at one group a cycle.
+
+Walk order
+----------
+
+Diagonal d holds the pixels with r + c = d, for d = 0 to W + H - 2. It is
+read in segments of eight rows aligned to multiples of eight, segment j
+holding rows 8j to 8j + 7, and lane i always takes row 8j + i. Within a
+diagonal the segments are read top first, and only those with at least
+one pixel of the block on d::
+
+   j from (d - W + 1 > 0 ? (d - W + 1) >> 3 : 0) to min(ceil(H/8) - 1, d >> 3)
+
+One (d, j) pair is issued a cycle, with no bubble inside a block or
+between blocks when the next one is ready. A block takes
+H + ceil(H/8)(W - 1) cycles:
+
+=====  ======  ======
+block  groups  cycles
+=====  ======  ======
+64x64  512     568
+64x56  448     497
+24x64  192     248
+16x64  128     184
+64x16  128     142
+8x8    8       15
+4x16   8       22
+4x4    2       7
+=====  ======  ======
+
+Lane i of cycle (d, j) reads bank (d - i) mod 8, pixel r = 8j + i,
+c = d - r, at address {c[5:3], r[5:1]} (32 (c div 8) + r div 2), and
+selects the low half of the word when r is even. The rotation is fixed
+for a whole diagonal and no two lanes read one bank.
+
+Bank access
+-----------
+
+The read path has five register stages, the same for every bank.
+
+=====  ==========================  ==================================
+stage  register                    place
+=====  ==========================  ==================================
+1      walker address register     walker, band center
+2      bank address register       bank channel, beside its SRAMs
+3      SRAM address latch          macro
+4      bank data register (3C)     bank channel, at the read pins
+5      lane register               band center, after the rotation
+=====  ==========================  ==================================
+
+An issue that loads the walker register at rising edge k loads the lane
+register at edge k+4. The SRAM samples the address at edge k+2, and the
+bank data register takes the selected pixel at edge k+3. The five edges
+k to k+4 are the requirement's limit of five cycles. The stage-2 register
+keeps the SRAM access free of long wire, so the 218 ps access sees only
+channel wire, and the distance from the bank to the band center is taken
+between stage 4 and stage 5 with only the rotation multiplexer. A
+separate bank access simulation measures the latency of every bank.
+
+The walker delivers the crossbar control aligned with stage 4, in the
+cycle when the bank data registers hold the issue's data: rotation
+d mod 8, segment j, history slots d mod 2 and d mod 3, the per-lane valid,
+has-left (c > 0) and has-top (r > 0) bits, and the first, last and any
+flags of the cycle.
+
+Crossbar history
+----------------
+
+The crossbar keeps the last two diagonals of every segment and lane, in
+slot d mod 2, and three diagonals of lane 7, in slot d mod 3. The
+neighbors of lane i > 0 are its own lane at d - 1 (left), lane i - 1 at
+d - 1 (top) and lane i - 1 at d - 2 (top-left). Lane 0 takes left from
+itself at d - 1, and top and top-left from lane 7 of segment j - 1 at
+d - 1 and d - 2. Segment j - 1 has already stored diagonal d when segment
+j reads it, which is why lane 7 keeps a third diagonal. History is written
+in stage 5 together with the lane register, so the next cycle sees it.
+The store is 8 segments x (7 x 2 + 3) entries of 3C bits.
+
+Ranking lanes and counters
+--------------------------
+
+Each lane registers, per map, the hit bit (valid and at least one of
+has-left and has-top), the context and the rank, one cycle after the lane
+register. Each of the 40C bins adds the number of lanes that hit it (0 to
+8) to a 12-bit count. On the first cycle of a block the bins load that
+number instead, so neither reset, a random power-up state nor an abandoned
+block leaves counts behind. In the cycle after the last update of a
+block, ``xfer`` is high with the final counts and the (0, 0) indices of
+the C maps, captured from lane 0 on the first cycle. A 64x64 block counts
+at most 4,095 pixels, which fits 12 bits.
+
+Cost unit
+---------
+
+At ``xfer`` the counts move into one of three holding sets, together with
+the block's descriptor from the descriptor FIFO. A costing reads, per map,
+the five context words of its size code, each over two table-port cycles
+with four 12x8 multiplies a cycle, then the palette size word and the mode
+flag word: 12 table-port cycles a block. The sum, the uniform code of the
+first index, the size cost and the mode flag cost go into the 4-entry
+result queue, whose head drives the result channel through the port
+skid buffer.
+
+Palette and vector pipelines
+----------------------------
+
+The color cost unit accepts one palette candidate a cycle and the vector
+cost unit one set of four vectors a cycle. Both are fully pipelined and
+stall only when their result channel is held off. Their latencies are in
+the interface specification.
+
+Memories
+========
+
+=================  =====  ====================  =============================
+macro              count  size (um)             use
+=================  =====  ====================  =============================
+fakeram7_256x32    16     8.36 x 42.00          index banks, ping and pong
+fakeram7_128x64    C      16.72 x 21.60         cost tables, one per map
+=================  =====  ====================  =============================
+
+The SRAM views are abstract, with typical-only timing (218 ps access,
+50 ps setup and hold on every input), so every figure that rests on them
+is an estimate.
+
+Cost table
+----------
+
+Each of the C tables holds the same 92 words of eight 8-bit costs. Word
+91 is the highest that any formula reaches, so words 92 to 127 are never
+read.
+
+=========  ===========================  ==========================
+words      content                      byte
+=========  ===========================  ==========================
+0 to 69    color index, 35p + 5s + ctx  rank
+70 to 83   palette size, 70 + 7p + z    size code s
+84 to 90   luma mode flag, 84 + z       2y + flag
+91         chroma mode flag             2y + flag
+=========  ===========================  ==========================
+
+Vector cost registers
+---------------------
+
+The vector cost unit holds 74 cost bytes in registers, four lookups a
+cycle.
+
+=====================  =========================================
+byte                   content
+=====================  =========================================
+0 to 3                 joint 0 to 3
+4 to 5                 row sign, value 0 and 1
+6 to 16                row class 0 to 10
+17 to 18               row class0, value 0 and 1
+19 + 2i + b            row bit i (0 to 9), value b
+39 to 73               column, same layout at byte + 35
+=====================  =========================================
+
+Tables and vector cost registers are not reset. They are undefined after
+power-up and must be written before use.
+
+Block sequencing
+================
+
+Ping-pong swap
+--------------
+
+The writer fills one half of every bank while the walker reads the other
+half. A block is ready for the walk when its last group has been written.
+The walker starts block N+1 (half X) in the cycle after the last issue of
+block N (half Y) when X is full and both credit pools allow. It releases
+half Y with a pulse two cycles after the last issue, aligned with the SRAM
+sample of the last read, and only then may the writer write Y. No SRAM
+sees a read and a write in one cycle, and the bank asserts it.
+
+Credits
+-------
+
+Two credit pools are needed to start a walk:
+
+- holding credits, 3, one per holding set, returned when the costing of
+  a set has read its counts;
+- result credits, 4, one per result queue entry, returned when an entry
+  leaves the queue for the port strip.
+
+``walk_start`` takes one credit of each. Because a walk starts only with
+a free holding set and a free result entry, the walker never stalls
+inside a block. Back-pressure on ``res_map`` stops blocks between blocks.
+The writer then fills its free half and waits, and ``map_ready`` falls.
+
+Rates
+=====
+
+- 64x64 blocks at full rate are walked back to back at 568 cycles a
+  block. The next block's 512 groups are written while the current one is
+  walked, so the walk is the limit.
+- In general, the walk of a block starts at the later of the end of the
+  previous walk and the end of its own write, provided both credits are
+  free. A small block followed by a large one leaves the walker idle
+  while the large one is written.
+- A stream of 4x4 blocks runs at one block per 12 table-port cycles,
+  limited by the cost unit, plus one cycle per table access granted
+  between two costings.
+
+Reset
+=====
+
+The block has one clock and one reset. ``rst_n`` is synchronous and
+active low. It is registered on entry (``rst_entry``), then by one level
+(``rst_l1``) and one register per unit group (``rst_unit``). The port
+skid buffers and the register port's handshake registers clear from the
+entry register, and ``port_hold`` (the OR of the entry register and a unit
+reset register) holds every ready, valid and ``reg_ack`` output low.
+
+Edge A is the first rising edge of ``clk`` that samples ``rst_n`` low, and
+edge B the first that samples it high again.
+
+=======  =====================================================
+edge     state after the edge
+=======  =====================================================
+A        ``rst_entry`` high, ``port_hold`` high
+A+1      every ready, valid and ``reg_ack`` output low, port
+         skid buffers and register port handshake cleared
+A+2      ``rst_unit`` high, so unit control registers take
+         their reset values at every edge from A+3 to B+2
+B        ``rst_entry`` low
+B+2      ``rst_unit`` and ``port_hold`` low
+B+3      input ready outputs high
+B+4      first transfer can complete, first register request
+         can be sampled
+=======  =====================================================
+
+A reset needs only one edge that samples ``rst_n`` low.
+Transfers that complete at edge A or A+1 are discarded. They give no
+result, and a map group taken then does not count. A result still held
+inside the block after edge A+1 is lost. After reset the writer discards
+map groups until one carries the first-group bit. Unit control registers
+are reset, while SRAM contents, tables, vector cost registers and pure
+data registers are not. Every coarse clock gate is held open while the
+reset tree is asserted, so that no control register misses its reset.
+
+Clocking
+========
+
+``clk`` is the only clock. It enters at the middle of the north edge, and
+the tree root sits at the band center. The tree is balanced on the
+registers with no useful skew, because the registers on port paths must
+arrive within the sign-off window around the mean arrival (the larger of
+5% of the period and 30 ps, so 44 ps). The SRAM clock pins are hung on the
+register tree after its synthesis, so that each SRAM is clocked with its
+bank registers.
+
+Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
+is the OR of the unit's own busy signal, the signals that offer it work,
+and ``gate_force``, which is high while the reset tree is asserted.
+
+==================  ==================================  =========================================
+gate                units                               enable
+==================  ==================================  =========================================
+``u_gate_walk``     walker, crossbar, lanes, counters   block available, walker or counter busy
+``u_gate_cost``     cost unit                           busy, walk start, ``xfer``, table request,
+                                                        result waiting
+``u_gate_color``    color cost                          busy, palette transfer waiting
+``u_gate_vector``   vector cost                         busy, vector transfer waiting,
+                                                        vector-cost write
+==================  ==================================  =========================================
+
+The port strip, the reset tree, the writer, the banks and the register
+block run on the ungated clock. Every gate's test enable is ``scan_en``.
+
+Scan
+====
+
+The block has full scan in 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``)
+balanced within 1%. The scan ports stand in the RTL with ``scan_out`` tied
+low. After global placement the project's own script replaces every
+flip-flop by its scan twin, ties scan enable to ``scan_en``, and stitches
+the chains in placement order. The flip-flops are mapped to DFFHQN cells only, because DFFHQx4 has no
+scan twin. The kit's scan flip-flop has no asynchronous reset, which the
+synchronous reset does not need. Shift runs at
+100 MHz in mode ``shift``. In mode ``func`` ``scan_en`` is held at 0 by
+case analysis, so it is never an at-speed path. It is timed in
+``shift``.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as tall as it is wide, with the
+west edge the long one, at 52% starting utilization of cells and macros
+over the core. With macro area M and cell area A, the core width is::
+
+   width = sqrt((M + A) / (0.52 x 1.5)),  height = 1.5 x width
+
+   M = 16 x 8.36 x 42.00 + C x 16.72 x 21.60 = 5,617.9 + 361.2 C um2
+
+The cell area A is taken from the first synthesis, which the flow records
+in runs/. The estimate made before synthesis gives the sizes below. The
+outline is fixed at RTL freeze.
+
+=======  =========  ===================  =================
+C        M (um2)    A estimate (um2)     core (um)
+=======  =========  ===================  =================
+3        6,701      5,790                127 x 190
+4        7,062      6,500                132 x 198
+5        7,424      7,210                137 x 205
+=======  =========  ===================  =================
+
+=======================  =============  ==============
+figure                   estimate       measured
+=======================  =============  ==============
+logic cells (C = 4)      50,500         from the first synthesis run, see runs/
+cell area (um2)          6,500          from the first synthesis run, see runs/
+core (um)                132 x 198      from the first synthesis run, see runs/
+=======================  =============  ==============
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - region
+     - place
+     - contents
+   * - port strip
+     - x = 0 to 15 um, full height
+     - Skid buffers of every west-edge channel in pin order, and
+       nothing else. Cell density is capped so that the pins on M4 and
+       M6 can enter.
+   * - north bank row
+     - flush with the north core edge, from x = 15 um
+     - Banks 0 to 3.
+   * - south bank row
+     - flush with the south core edge, from x = 15 um
+     - Banks 4 to 7.
+   * - band, west part
+     - between the rows, beside the strip
+     - Input writer at mid-height beside the map pins, vector cost to
+       the south and color cost to the north, each beside its pins.
+   * - band, middle
+     - under the middle of the bank rows
+     - Walker, crossbar and lanes, with the counters of maps 0 and 1
+       north-east of the lanes and of the other maps south-east.
+   * - band, east part
+     - east of the counters
+     - Cost unit, with the register block in the north-east by the
+       north pins.
+   * - cost column
+     - along the east core edge, in the band
+     - C cost macros stacked, orientation N, pins facing west to the
+       cost unit.
+
+Bank rows. A bank is two 256x32 macros facing each other across a 5 um
+channel that holds the bank's registers and the SRAM hold buffers, so a
+pair is 2 x 8.36 + 5 = 21.72 um wide and a row of four pairs 86.88 um.
+Pairs abut back to back, where no pins are, and the halo toward a channel
+is at most 0.5 um, which leaves each channel about 4 um of rows. The half-0
+macro is on the west of the pair. In the north row the west macro is FN
+and the east one N, and in the south row they are S and FS. The read-data
+pins lie in the lowest 16.4 um of an upright macro's pin edge, so they
+face the band in both rows, and the address and clock pins face the core
+edge. The rows are flush with the core edges so that no short row is left
+beside them. Routing crosses the macros on M5 to M7, since their
+obstructions stop at M4.
+
+Widths. The strip and a bank row need 15 + 86.88 = 101.9 um, inside the
+core width at every C (30 um to spare at C = 4). The band between the rows
+is the core height less 84 um, 114 um at C = 4, and holds the cost column
+of C x 21.6 um (86.4 um at C = 4, 108 um at C = 5 in a band of 121 um).
+
+Bank-to-lane distance. The lanes sit at the band center, about x = 58 um
+and mid-height. The farthest read pins are those of the outer banks,
+about 33 um across and 57 um plus the 16.4 um pin span down, so the
+longest run is about 105 um, taken in one stage.
+
+Pins. The west edge carries 934 signal pins at C = 4 on M4 and M6,
+alternating, each bus with bit 0 at its south end, in the order given in
+the interface specification. Spread over 198 um they are 0.21 um apart,
+so each layer carries a pin every 0.42 um, against track pitches of
+0.048 um (M4) and 0.064 um (M6). In that order the map pins span about
+y = 89 to 118 um, near mid-height and equally near both bank rows. The
+register port, scan, ``clk`` and ``rst_n`` are on the north edge, with
+``clk`` at its middle. The pin-order file is the interface to mode
+decision and is checked against the placed pins.
+
+Each region's cell area is taken from synthesis. Every region is kept
+under 65% density with scan, clock tree and hold buffers included, by
+moving region edges before the outline is frozen.
+
+Power grid
+==========
+
+Signals are routed on M1 to M7, and M8 and M9 carry only power. The grid
+has M1 and M2 rails along the rows, M5 and M6 straps as in the platform,
+and M7, M8 and M9 straps, with the M9 straps as the block's supply pins.
+Each macro has its own grid from M5 down to its M4 supply pins.
+
+Static IR drop must stay within 3% on each rail. The analysis adds 2.5 mW
+per index macro and 1.5 mW per cost macro at full rate to the power of
+the workload run, 16 x 2.5 + C x 1.5 = 46 mW of macro power at C = 4.
+
+Size parameter
+==============
+
+``CANDIDATES`` (C) sets the number of maps costed per pass, 4 by default
+and legal from 3 to 5. The throughput in maps and the number of cost
+macros scale with it, and so do:
+
+- ``map_index`` (24C bits), ``map_tag`` (23 + 3C bits) and
+  ``res_map_cost`` (24C bits);
+- the bank word (6C of 32 bits), the lane and history width (3C bits),
+  the counters (40C bins) and the multipliers (four per map);
+- the register ``ID`` (0x5245_0100 + C);
+- the west pin count, 730 + 51 C.
+
+=======  ==========  ===========  ===========
+C        west pins   macros       map_tag
+=======  ==========  ===========  ===========
+3        883         19           32
+4        934         20           35
+5        985         21           38
+=======  ==========  ===========  ===========
+
+The cell count of about 50,000 is that of the synthesized logic cells,
+buffers and ties aside. About 5,500 of them scale with each map.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - budget
+     - figure
+   * - clock
+     - 889 ps at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold
+       uncertainty. Hold is also met at FF.
+   * - west inputs
+     - 350 ps outside on ``map_*``, ``pal_*``, ``bv_*`` and result
+       ready, so the first register is within reach of the pin.
+   * - west outputs
+     - 400 ps outside on results and input ready, so every output leaves
+       a register in the strip.
+   * - register port and other north pins
+     - 490 ps both ways in ``func``, 3 ns in ``shift``.
+   * - SRAM access
+     - 218 ps plus 10% for the typical-only view (240 ps), 50 ps setup
+       and hold on every input. Stage 3 to 4 leaves 889 - 27 - 240 = 622
+       ps less the data register's setup for channel wire and the pixel
+       select.
+   * - bank to lane
+     - about 105 um of wire and the rotation multiplexer between stage 4
+       and stage 5, in one cycle.
+   * - cells
+     - about 50,000 logic cells at C = 4, counted at the first synthesis.
+       Macro count (16 + C), west pins, tag width and outline follow
+       from C.
+   * - Vt
+     - SLVT at most 35% of cells, LVT unrestricted.
+   * - throughput
+     - 568 cycles a 64x64 block of C maps, sustained (the specification's
+       limit for the workload figure is 575). Mixed shapes at the later
+       of walk end and write end per block. A 4x4 block at 12 table-port
+       cycles, plus one per granted table access.
