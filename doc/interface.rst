@@ -222,6 +222,20 @@ channel                      rate
 ``bv`` in, ``res_bv``        one transfer a cycle, sustained
 ===========================  ==================================================
 
+With every ready high and the units idle, each result follows its input
+by a fixed number of cycles. T is the edge at which an input is
+transferred. For a map block, L is the edge at which its last group is
+transferred and N its walk length, H + ceil(H/8)(W - 1) cycles, with the
+walker idle and a credit of each pool free.
+
+=========  ==========================  ===========================
+channel    result valid from edge      earliest result transfer
+=========  ==========================  ===========================
+palette    T+6                         T+7
+vector     T+5                         T+6
+map        L+N+27                      L+N+28
+=========  ==========================  ===========================
+
 An input ready falls only when results back up behind it or during
 reset. ``map_ready`` is low only while the writer has no free half (both
 halves hold blocks not yet released by the walker), during reset, or while
@@ -250,9 +264,10 @@ group  ports, south to north                                         pins (C=4)
 
 The west edge carries 730 + 51C signal pins, 934 at C = 4.
 
-The north edge carries, west to east, ``clk rst_n reg_req reg_write
-reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out`` (98 pins),
-with ``clk`` at the middle of the edge.
+The north edge carries 98 pins on M5. ``clk`` is at the middle of the
+edge, and the others follow it to the east in the order ``rst_n reg_req
+reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in
+scan_out``, each bus with bit 0 at its west end.
 
 Registers
 =========
@@ -339,6 +354,25 @@ least once, so the hub must drop ``reg_req`` for at least one cycle
 between requests. A hub that keeps ``reg_req`` high one cycle past
 ``reg_ack`` gets exactly one access.
 
+The request is first sampled at edge t, the first edge that samples
+``reg_req`` high after it has been sampled low. ``reg_ack`` is then high
+in the cycle after the edge given below.
+
+==============================================  ==========
+access                                          ``reg_ack``
+==============================================  ==========
+``ID``, ``STATUS``, ``VCOST``, unmapped,        t+2
+``TABLE_LO`` write
+``TABLE_HI`` write or table read, port idle     t+4
+table access behind a costing, longest wait     t+15
+==============================================  ==========
+
+A ``VCOST`` write changes the vector cost registers at edge t+2, and a
+``TABLE_LO`` write loads the staging register at edge t+1. A table access
+is granted at an edge from t+2 to t+13 and writes or reads the SRAMs at
+the next edge. ``STATUS`` returns the state of the cycle that follows
+edge t.
+
 Reset
 =====
 
@@ -346,13 +380,16 @@ The block has one clock and one reset, and the whole block is reset
 together. Edge A is the first rising edge of ``clk`` that samples
 ``rst_n`` low, and edge B the first that samples it high again. ``rst_n``
 must be sampled low on at least two consecutive edges (B at A+2 or
-later).
+later). After a single low sample the port hold drops for one cycle
+between the entry register and the unit reset registers, so the input
+ready outputs rise for that cycle and a transfer in it is lost.
 
 ======================  =====================================================
 edge                    ports
 ======================  =====================================================
-A                       the last edge at which an input transfer counts
+A                       first edge whose input transfers are discarded
 A+1                     every ready, valid and ``reg_ack`` low from here
+                        until ready rises again
 B+3                     ``map_ready``, ``pal_ready``, ``bv_ready`` high
 B+4                     first input transfer can complete, first register
                         request can be sampled
@@ -363,10 +400,11 @@ B+4                     first input transfer can complete, first register
 - A result presented in the cycle between edges A and A+1 may still be
   taken at edge A+1, and it is then a valid result. Every result not
   taken by edge A+1 is lost.
-- A register request not acknowledged by edge A may or may not take
-  effect. A reset in the middle of a table word write (between the two
-  halves, or before ``reg_ack`` of ``TABLE_HI``) leaves that word
-  undefined.
+- A register access whose ``reg_ack`` is seen at edge A+1 or earlier
+  has taken effect. Any other request that was sampled before reset may
+  or may not take effect. A reset in the middle of a table word write
+  (between the two halves, or before ``reg_ack`` of ``TABLE_HI``) leaves
+  that word undefined.
 - Cost tables, vector cost registers and the staging register keep their
   contents through reset.
 - After reset the writer discards map groups until one with the
@@ -385,15 +423,17 @@ follows.
    * - case
      - outcome
    * - Table write while blocks are costed
-     - The write is seen by every block whose last map group is accepted
-       after the write's ``reg_ack``, and by no block whose result was
-       transferred before the write's request was first sampled. Blocks
-       in between may see either table, but each block sees one table.
+     - Every block whose last map group is transferred at or after edge
+       t (the write's first sample) is costed with the new word. No block
+       whose result was transferred before edge t sees it. Blocks in
+       between may see either word, but every block is costed with one
+       table, because a write is placed only between two costings.
    * - Vector cost write while vectors are costed
-     - The write is seen by every vector set accepted at the ``bv`` port
-       after the write's ``reg_ack``, and by no set whose result was
-       transferred before the request was first sampled. Sets in between
-       may see either value.
+     - Every vector set transferred at the ``bv`` port at or after edge
+       t sees the new value. Without back-pressure on ``res_bv`` every set
+       transferred before edge t sees the old value. Under back-pressure
+       such a set may see either value, and no set whose result was
+       transferred before edge t sees the new one.
    * - ``TABLE_LO`` write, then a read of the same word
      - The read returns the word as it is in the tables, without the
        staged half. The staged half is written only by the next
@@ -407,14 +447,14 @@ follows.
        table-port cycles), and a waiting table access then takes the next
        port cycle before another costing starts. Each granted access
        delays the next costing by one cycle. ``reg_ack`` therefore comes
-       within a bounded number of cycles under any map traffic.
+       at most 15 cycles after edge t under any map traffic.
    * - Table read and table write
      - The register port serves one request at a time, so they are
        ordered by the hub.
    * - ``res_map`` held off
      - Back-pressure stops new walks between blocks, never inside one.
-       The writer fills its free half and waits, then ``map_ready``
-       falls. No result is lost or merged, and results leave in order
+       The writer fills the halves that are free and then waits with
+       ``map_ready`` low. No result is lost or merged, and results leave in order
        when ``res_map_ready`` rises.
    * - ``res_color`` or ``res_bv`` held off
      - The pipeline stalls and its input ready falls. The other streams
@@ -429,8 +469,8 @@ follows.
      - Its remaining groups are accepted and discarded until a group
        with the first-group bit, which starts a block normally.
    * - A register request during reset
-     - It is not acknowledged, and ``reg_ack`` stays low until after
-       edge B+4.
+     - It is not acknowledged. A request held through reset is sampled
+       at edge B+4 and served normally.
    * - ``STATUS`` read during traffic
      - The value sampled in the cycle of the read. It is a snapshot and
        needs no order with the streams.

@@ -157,9 +157,11 @@ whichever is smaller, plus one bit for the choice::
 The cost is 16 x (flags + bits of plane A + bits of plane B).
 
 Size code 7 gives n = 9 with only 8 colors present. The hardware uses the
-8 colors for marking and coding and n = 9 where n appears in a formula,
-so the flags never stop on the marked count. A cache count above 16 is
-taken as 16.
+8 colors for marking and coding (7 V deltas) and n = 9 where n appears in
+a formula, so the flags never stop on the marked count, raw V coding
+counts 90 bits and delta V coding counts (bv + 1) x 8. A cache count
+above 16 is taken as 16. Plane-A colors out of order give negative deltas,
+which the formulas take as signed values.
 
 Vector cost
 -----------
@@ -311,8 +313,8 @@ stage  register                    place
 
 An issue that loads the walker register at rising edge k loads the lane
 register at edge k+4. The SRAM samples the address at edge k+2, and the
-bank data register takes the selected pixel at edge k+3. The five edges
-k to k+4 are the requirement's limit of five cycles. The stage-2 register
+bank data register takes the selected pixel at edge k+3. Counted
+inclusively, the edges k to k+4 are five, the limit for bank access. The stage-2 register
 keeps the SRAM access free of long wire, so the 218 ps access sees only
 channel wire, and the distance from the bank to the band center is taken
 between stage 4 and stage 5 with only the rotation multiplexer. A
@@ -354,21 +356,53 @@ Cost unit
 ---------
 
 At ``xfer`` the counts move into one of three holding sets, together with
-the block's descriptor from the descriptor FIFO. A costing reads, per map,
-the five context words of its size code, each over two table-port cycles
-with four 12x8 multiplies a cycle, then the palette size word and the mode
-flag word: 12 table-port cycles a block. The sum, the uniform code of the
-first index, the size cost and the mode flag cost go into the 4-entry
-result queue, whose head drives the result channel through the port
-skid buffer.
+the block's descriptor from the descriptor FIFO and the uniform-code
+length of each first index. A costing holds the table port for 12
+consecutive cycles. Steps 0 to 9 read the five context words of each
+map's size code, the low half (ranks 0 to 3) in the even step and the
+high half in the odd step, with four 12x8 multiplies per map. Step 10
+reads the palette size word and step 11 the mode flag word, each as one
+byte with a count of one. Behind the SRAM the costing is pipelined through
+a data register, a product register and a sum register that starts from
+16 times the uniform-code length. The finished sums enter the 4-entry
+result queue, whose head drives the result channel through the port skid
+buffer. The holding set is released as soon as its last counts have been
+read (step 9).
+
+A register table access uses the port for one cycle. It is granted in a
+cycle when the port is idle or in step 11 of a costing, and a waiting
+access always goes before the next costing, which then starts one cycle
+later. A costing therefore never sees a table write in its middle, and
+every block is costed with one table.
 
 Palette and vector pipelines
 ----------------------------
 
 The color cost unit accepts one palette candidate a cycle and the vector
 cost unit one set of four vectors a cycle. Both are fully pipelined and
-stall only when their result channel is held off. Their latencies are in
-the interface specification.
+stall as a whole when their result channel is held off.
+
+=====  ===============================================================
+stage  color cost
+=====  ===============================================================
+1      cache and palette compares, flag steps 0 to 3, V deltas
+2      flag steps 4 to 9, V bits (raw or delta)
+3      flag steps 10 to 15, unmarked colors
+4      plane-A deltas, first delta width, range widths
+5      sum of bits, result register
+=====  ===============================================================
+
+=====  ===============================================================
+stage  vector cost
+=====  ===============================================================
+1      differences to both references, range checks
+2      nearer reference, sign and z of each component
+3      cost register lookup
+4      totals, result register
+=====  ===============================================================
+
+The vector cost registers are read in stage 3, so a set is costed with the
+register values in force at the edge that loads its stage-3 register.
 
 Memories
 ========
@@ -447,7 +481,8 @@ Two credit pools are needed to start a walk:
 ``walk_start`` takes one credit of each. Because a walk starts only with
 a free holding set and a free result entry, the walker never stalls
 inside a block. Back-pressure on ``res_map`` stops blocks between blocks.
-The writer then fills its free half and waits, and ``map_ready`` falls.
+The writer then fills the halves that are free and waits with
+``map_ready`` low.
 
 Rates
 =====
@@ -641,8 +676,8 @@ the interface specification. Spread over 198 um they are 0.21 um apart,
 so each layer carries a pin every 0.42 um, against track pitches of
 0.048 um (M4) and 0.064 um (M6). In that order the map pins span about
 y = 89 to 118 um, near mid-height and equally near both bank rows. The
-register port, scan, ``clk`` and ``rst_n`` are on the north edge, with
-``clk`` at its middle. The pin-order file is the interface to mode
+register port, scan, ``clk`` and ``rst_n`` are on the north edge on M5,
+with ``clk`` at its middle. The pin-order file is the interface to mode
 decision and is checked against the placed pins.
 
 Each region's cell area is taken from synthesis. Every region is kept
