@@ -236,8 +236,8 @@ vector     T+5                         T+6
 map        L+N+27                      L+N+28
 =========  ==========================  ===========================
 
-An input ready falls only when results back up behind it or during
-reset. ``map_ready`` is low only while the writer has no free half (both
+``pal_ready`` and ``bv_ready`` fall only when their results back up or
+during reset. ``map_ready`` is low only while the writer has no free half (both
 halves hold blocks not yet released by the walker), during reset, or while
 the map skid buffer is full.
 
@@ -245,8 +245,8 @@ Pin order
 =========
 
 All west-edge pins alternate between M4 and M6. Buses are placed south to
-north in the order below, each with bit 0 at its south end, and within a
-row in the order of its ports.
+north in the order below, group by group and within a group in the order
+listed, each with bit 0 at its south end.
 
 =====  ============================================================  ==========
 group  ports, south to north                                         pins (C=4)
@@ -454,8 +454,8 @@ follows.
    * - ``res_map`` held off
      - Back-pressure stops new walks between blocks, never inside one.
        The writer fills the halves that are free and then waits with
-       ``map_ready`` low. No result is lost or merged, and results leave in order
-       when ``res_map_ready`` rises.
+       ``map_ready`` low. No result is lost or merged, and results
+       leave in order when ``res_map_ready`` rises.
    * - ``res_color`` or ``res_bv`` held off
      - The pipeline stalls and its input ready falls. The other streams
        are not affected.
@@ -502,7 +502,7 @@ specification's Function section, never rejected.
    * - ``pal_cache_count`` above 16
      - Taken as 16.
    * - Plane-A colors not ascending
-     - The deltas are taken as they come, with the same formulas.
+     - The deltas are taken as signed values in the same formulas.
    * - A vector, reference or difference component of magnitude 2^14 or
        more
      - The vector costs 2^24 - 1 and its reference bit is still
