@@ -1,0 +1,374 @@
+module index_cost #(
+  parameter int C = 4
+) (
+  input  logic              clk,
+  input  logic              rst,
+  output logic              walk_allow,
+  input  logic              walk_start,
+  input  logic [21+3*C:0]   walk_desc,
+  input  logic              xfer,
+  input  logic [C*480-1:0]  counts,
+  input  logic [3*C-1:0]    first_index,
+  input  logic              tbl_req,
+  input  logic              tbl_write,
+  input  logic [6:0]        tbl_word,
+  input  logic [63:0]       tbl_wdata,
+  output logic              tbl_ack,
+  output logic [63:0]       tbl_rdata,
+  output logic              res_valid,
+  input  logic              res_ready,
+  output logic [7:0]        res_id,
+  output logic [24*C-1:0]   res_cost,
+  output logic              busy
+);
+
+  localparam int DESC_W = 22 + 3 * C;
+  localparam int INFO_W = 14 + 3 * C;
+  localparam int SET_W = 480 * C;
+  localparam int CAND_W = 480;
+  localparam int CHUNK_W = 48;
+  localparam int SETS = 3;
+  localparam int QUEUE = 4;
+  localparam logic [3:0] LAST_READ = 4'd9;
+  localparam logic [3:0] SIZE_STEP = 4'd10;
+  localparam logic [3:0] MODE_STEP = 4'd11;
+
+  // bits of the uniform code of the first index for n = code + 2 colors
+  function automatic logic [2:0] uniform_bits(input logic [2:0] code, input logic [2:0] index);
+    logic [3:0] colors;
+    logic [2:0] width;
+    logic [4:0] short_codes;
+    colors = 4'(code) + 4'd2;
+    width = (colors >= 4'd8) ? 3'd4 : (colors >= 4'd4) ? 3'd3 : 3'd2;
+    short_codes = (5'd1 << width) - 5'(colors);
+    return (5'(index) < short_codes) ? width - 3'd1 : width;
+  endfunction
+
+  // credits
+  logic [1:0] hold_credits;
+  logic [2:0] result_credits;
+  logic       set_release;
+  logic       result_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_credits <= 2'(SETS);
+      result_credits <= 3'(QUEUE);
+    end else begin
+      hold_credits <= hold_credits - 2'(walk_start) + 2'(set_release);
+      result_credits <= result_credits - 3'(walk_start) + 3'(result_pop);
+    end
+  end
+
+  assign walk_allow = (hold_credits != 2'd0) & (result_credits != 3'd0);
+
+  // descriptors of blocks being walked, at most one per holding set
+  logic [INFO_W-1:0] desc_fifo [SETS];
+  logic [1:0]        desc_write_ptr;
+  logic [1:0]        desc_read_ptr;
+  logic [INFO_W-1:0] walk_info;
+  logic [INFO_W-1:0] xfer_info;
+
+  // block info kept from the descriptor: {size codes, mode ctx, bsize ctx, plane, id}
+  assign walk_info = {walk_desc[DESC_W-1:16], walk_desc[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_write_ptr <= '0;
+      desc_read_ptr <= '0;
+    end else begin
+      if (walk_start) begin
+        desc_write_ptr <= (desc_write_ptr == 2'd2) ? 2'd0 : desc_write_ptr + 2'd1;
+      end
+      if (xfer) begin
+        desc_read_ptr <= (desc_read_ptr == 2'd2) ? 2'd0 : desc_read_ptr + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      desc_fifo[desc_write_ptr] <= walk_info;
+    end
+  end
+
+  assign xfer_info = desc_fifo[desc_read_ptr];
+
+  // holding sets
+  logic [SET_W-1:0]  set_counts [SETS];
+  logic [INFO_W-1:0] set_info [SETS];
+  logic [3*C-1:0]    set_uniform [SETS];
+  logic [SETS-1:0]   set_full;
+  logic [1:0]        fill_ptr;
+  logic [1:0]        start_ptr;
+  logic [1:0]        cost_set;
+  logic              read_chunk;
+  logic [3*C-1:0]    xfer_uniform;
+
+  always_comb begin
+    for (int k = 0; k < C; k++) begin
+      xfer_uniform[3*k +: 3] = uniform_bits(xfer_info[14+3*k +: 3], first_index[3*k +: 3]);
+    end
+  end
+
+  // the set being costed rotates by one chunk a read, so its next chunk is always at the bottom
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    always_ff @(posedge clk) begin
+      if (xfer & (fill_ptr == 2'(set))) begin
+        set_counts[set] <= counts;
+        set_info[set] <= xfer_info;
+        set_uniform[set] <= xfer_uniform;
+      end else if (read_chunk & (cost_set == 2'(set))) begin
+        for (int k = 0; k < C; k++) begin
+          set_counts[set][k*CAND_W +: CAND_W] <= {set_counts[set][k*CAND_W +: CHUNK_W], set_counts[set][k*CAND_W+CHUNK_W +: CAND_W-CHUNK_W]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_full <= '0;
+      fill_ptr <= '0;
+    end else begin
+      for (int set = 0; set < SETS; set++) begin
+        if (xfer & (fill_ptr == 2'(set))) begin
+          set_full[set] <= 1'b1;
+        end else if (set_release & (cost_set == 2'(set))) begin
+          set_full[set] <= 1'b0;
+        end
+      end
+      if (xfer) begin
+        fill_ptr <= (fill_ptr == 2'd2) ? 2'd0 : fill_ptr + 2'd1;
+      end
+    end
+  end
+
+  // table port: a costing holds it for 12 cycles, and a waiting table access takes the cycle before the next costing
+  logic             port_cost;
+  logic [3:0]       port_step;
+  logic             port_table;
+  logic             table_ack;
+  logic             port_free;
+  logic             table_wait;
+  logic             grant_table;
+  logic             start_cost;
+  logic [INFO_W-1:0] cost_info;
+  logic [3*C-1:0]   cost_uniform;
+  logic [7:0]       result_id;
+
+  assign port_free = ~port_cost | (port_step == MODE_STEP);
+  assign table_wait = tbl_req & ~port_table & ~table_ack;
+  assign grant_table = port_free & table_wait;
+  assign start_cost = port_free & ~table_wait & set_full[start_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_cost <= 1'b0;
+      port_step <= '0;
+      port_table <= 1'b0;
+      table_ack <= 1'b0;
+      start_ptr <= '0;
+    end else begin
+      port_table <= grant_table;
+      table_ack <= port_table;
+      if (start_cost) begin
+        port_cost <= 1'b1;
+        port_step <= '0;
+        start_ptr <= (start_ptr == 2'd2) ? 2'd0 : start_ptr + 2'd1;
+      end else if (port_free) begin
+        port_cost <= 1'b0;
+      end else begin
+        port_step <= port_step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_cost) begin
+      cost_set <= start_ptr;
+      cost_info <= set_info[start_ptr];
+      cost_uniform <= set_uniform[start_ptr];
+    end
+    if (port_cost & (port_step == MODE_STEP)) begin
+      result_id <= cost_info[7:0];
+    end
+  end
+
+  // tables, one copy per candidate
+  logic              table_ce;
+  logic              table_we;
+  logic [C*64-1:0]   table_rdata;
+  logic              cost_plane;
+  logic [2:0]        cost_bsize;
+
+  assign table_ce = port_cost | port_table;
+  assign table_we = port_table & tbl_write;
+  assign cost_plane = cost_info[8];
+  assign cost_bsize = cost_info[11:9];
+
+  for (genvar k = 0; k < C; k++) begin : g_table
+    logic [2:0] code;
+    logic [6:0] context_word;
+    logic [6:0] cost_word;
+
+    assign code = cost_info[14+3*k +: 3];
+    assign context_word = (cost_plane ? 7'd35 : 7'd0) + 7'(code) * 7'd5 + 7'(port_step[3:1]);
+
+    always_comb begin
+      if (port_step == SIZE_STEP) begin
+        cost_word = 7'd70 + (cost_plane ? 7'd7 : 7'd0) + 7'(cost_bsize);
+      end else if (port_step == MODE_STEP) begin
+        cost_word = cost_plane ? 7'd91 : 7'd84 + 7'(cost_bsize);
+      end else begin
+        cost_word = context_word;
+      end
+    end
+
+    sram_128x64 u_table (
+      .clk   (clk),
+      .ce    (table_ce),
+      .we    (table_we),
+      .addr  (port_table ? tbl_word : cost_word),
+      .wdata (tbl_wdata),
+      .rdata (table_rdata[k*64 +: 64])
+    );
+  end
+
+  assign tbl_ack = table_ack;
+  assign tbl_rdata = table_rdata[63:0];
+
+  // stage 1: table word out of the SRAM, byte choice for the size and mode words
+  logic           read_valid;
+  logic [3:0]     read_step;
+  logic [3*C-1:0] read_byte;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= port_cost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_step <= port_step;
+    for (int k = 0; k < C; k++) begin
+      read_byte[3*k +: 3] <= (port_step == MODE_STEP) ? {cost_info[13:12], 1'b1} : cost_info[14+3*k +: 3];
+    end
+  end
+
+  assign read_chunk = read_valid & (read_step <= LAST_READ);
+  assign set_release = read_valid & (read_step == LAST_READ);
+
+  // stage 2: costs and counts of four bins, or one byte with a count of one for the size and mode words
+  logic           data_valid;
+  logic           data_first;
+  logic           data_last;
+  logic [32*C-1:0] data_cost;
+  logic [48*C-1:0] data_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_first <= read_step == 4'd0;
+    data_last <= read_step == MODE_STEP;
+    for (int k = 0; k < C; k++) begin
+      logic [63:0] word;
+      logic [31:0] half;
+      word = table_rdata[k*64 +: 64];
+      half = read_step[0] ? word[63:32] : word[31:0];
+      data_cost[32*k +: 32] <= {half[31:8], (read_step >= SIZE_STEP) ? word[8*read_byte[3*k +: 3] +: 8] : half[7:0]};
+      data_count[48*k +: 48] <= (read_step >= SIZE_STEP) ? 48'd1 : set_counts[cost_set][k*CAND_W +: CHUNK_W];
+    end
+  end
+
+  // stage 3: products
+  logic            product_valid;
+  logic            product_first;
+  logic            product_last;
+  logic [80*C-1:0] product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first <= data_first;
+    product_last <= data_last;
+    for (int lane = 0; lane < 4 * C; lane++) begin
+      product[20*lane +: 20] <= 20'(data_count[12*lane +: 12]) * 20'(data_cost[8*lane +: 8]);
+    end
+  end
+
+  // stage 4: sums, starting from 16 times the first index bits
+  logic            sum_done;
+  logic [24*C-1:0] sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_done <= 1'b0;
+    end else begin
+      sum_done <= product_valid & product_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      for (int k = 0; k < C; k++) begin
+        logic [23:0] base;
+        base = product_first ? {17'd0, cost_uniform[3*k +: 3], 4'd0} : sum[24*k +: 24];
+        sum[24*k +: 24] <= base + 24'(product[80*k +: 20]) + 24'(product[80*k+20 +: 20]) + 24'(product[80*k+40 +: 20]) + 24'(product[80*k+60 +: 20]);
+      end
+    end
+  end
+
+  // result queue, one entry reserved by every walk
+  logic [7:0]      queue_id [QUEUE];
+  logic [24*C-1:0] queue_cost [QUEUE];
+  logic [1:0]      queue_head;
+  logic [1:0]      queue_tail;
+  logic [2:0]      queue_count;
+
+  assign result_pop = res_valid & res_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (sum_done) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (result_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(sum_done) - 3'(result_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      queue_id[queue_tail] <= result_id;
+      queue_cost[queue_tail] <= sum;
+    end
+  end
+
+  assign res_valid = queue_count != 3'd0;
+  assign res_id = queue_id[queue_head];
+  assign res_cost = queue_cost[queue_head];
+
+  assign busy = (|set_full) | port_cost | port_table | table_ack | read_valid | data_valid | product_valid | sum_done | res_valid;
+
+endmodule
