@@ -146,10 +146,8 @@ module rate_est_tb;
 
   // failure and end of run
   string test_name = "";
-  int    errors = 0;
 
   task automatic fail(input string message);
-    errors++;
     $display("BENCH FAIL %s: %s (edge %0d)", test_name, message, edge_count);
     $error("%s", message);
     $finish;
@@ -310,6 +308,7 @@ module rate_est_tb;
   longint reset_b = NEVER;
   int     reset_number = 0;
 
+  // the sequence drives its inputs at the falling edge, where edge_count numbers the next rising edge
   task automatic wait_edge(input longint target);
     @(negedge clk);
     while (edge_count < target) @(negedge clk);
@@ -343,18 +342,6 @@ module rate_est_tb;
         fail($sformatf("output raised in the cycle after B+3 of reset %0d", reset_number));
     end
   end
-
-  // the sequence drives its inputs at the falling edge, where edge_count numbers the next rising edge
-  task automatic start_reset(input int low_cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    reset_number++;
-    reset_a = edge_count;
-    reset_b = NEVER;
-    wait_edge(reset_a + low_cycles);
-    rst_n = 1'b1;
-    reset_b = edge_count;
-  endtask
 
   // register shadow
   logic [63:0] table_shadow [TABLE_WORDS];
@@ -990,10 +977,18 @@ module rate_est_tb;
     longint interval;
     longint worst;
     int measured;
+    logic [31:0] status;
     strict_ready = 1;
     pal_repeat = pal_count > 0;
     bv_repeat = bv_count > 0;
     start_streams();
+
+    // in steady state the writer fills the next block while the walk runs and both pipelines carry transfers
+    while (map_results < 3) @(posedge clk);
+    reg_access(1'b0, 12'h001, 32'h0, status);
+    if ((status & 32'hffff_ffe4) !== 32'h0 || (status & 32'h1b) !== 32'h1b)
+      fail($sformatf("STATUS %h in the steady-state workload, expected bits 0, 1, 3 and 4 set", status));
+
     while (map_ptr < map_count || map_valid === 1'b1) @(posedge clk);
     pal_repeat = 0;
     bv_repeat = 0;
@@ -1044,7 +1039,34 @@ module rate_est_tb;
 
   // back-pressure: each result ready is held low until its input has stalled for ten blocks or transfers
   int    stalled_holds [3] = '{0, 0, 0};
+  bit    stall_flag [3] = '{0, 0, 0};
+  bit    status_checked [3] = '{0, 0, 0};
+  int    holds_running = 0;
+  int    status_reads = 0;
+  int    status_bit [3] = '{0, 3, 4};
   string channel_name [3] = '{"res_map", "res_color", "res_bv"};
+
+  // a stalled map input means both halves hold blocks, a stalled palette or vector input a busy pipeline
+  task automatic poll_status();
+    logic [31:0] value;
+    bit flagged [3];
+    while (holds_running > 0) begin
+      @(posedge clk);
+      if (stall_flag[0] || stall_flag[1] || stall_flag[2]) begin
+        flagged = stall_flag;
+        reg_access(1'b0, 12'h001, 32'h0, value);
+        for (int channel = 0; channel < 3; channel++) begin
+          if (flagged[channel]) begin
+            if (value[status_bit[channel]] !== 1'b1)
+              fail($sformatf("STATUS %h while %s was held low with its input stalled, bit %0d clear",
+                             value, channel_name[channel], status_bit[channel]));
+            status_checked[channel] = 1;
+            status_reads++;
+          end
+        end
+      end
+    end
+  endtask
 
   task automatic hold_channel(input int channel);
     int held;
@@ -1086,6 +1108,14 @@ module rate_est_tb;
         if (held > 20000) fail($sformatf("input of result channel %0d never stalled while its result ready was low", channel));
       end
       outstanding = channel == 0 ? map_queue.size() : channel == 1 ? pal_queue.size() : bv_queue.size();
+
+      // keep the hold until STATUS has been read with this input stalled
+      if (stalled) begin
+        status_checked[channel] = 0;
+        stall_flag[channel] = 1;
+        while (!status_checked[channel]) @(posedge clk);
+        stall_flag[channel] = 0;
+      end
       if (stalled) stalled_holds[channel]++;
       ending = "stalled";
       if (!stalled) ending = "finished";
@@ -1117,15 +1147,27 @@ module rate_est_tb;
     res_color_mode = 2;
     res_bv_mode = 2;
     start_streams();
+    holds_running = 3;
     fork
-      hold_channel(0);
-      hold_channel(1);
-      hold_channel(2);
+      begin
+        hold_channel(0);
+        holds_running--;
+      end
+      begin
+        hold_channel(1);
+        holds_running--;
+      end
+      begin
+        hold_channel(2);
+        holds_running--;
+      end
+      poll_status();
     join
     drain();
     for (int channel = 0; channel < 3; channel++) begin
       if (stalled_holds[channel] == 0) fail($sformatf("result channel %0d never stalled its input", channel));
     end
+    $display("STATUS checked in %0d stalled holds", status_reads);
     check_totals();
     check_idle_status();
   endtask
@@ -1212,6 +1254,8 @@ module rate_est_tb;
   task automatic run_tables();
     int start_groups;
     int status_busy;
+    logic [4:0] status_all;
+    logic [4:0] status_any;
     logic [31:0] value;
     check_register_map();
 
@@ -1226,17 +1270,26 @@ module rate_est_tb;
     // set 2 under a continuous stream
     track_windows = 1;
     status_busy = 0;
+    status_all = 5'h1f;
+    status_any = 5'h0;
     for (int i = 0; i < regs2_count; i++) begin
       reg_write_word(regs2_mem[i][43:32], regs2_mem[i][31:0]);
       if (i % 32 == 0) begin
         reg_access(1'b0, 12'h001, 32'h0, value);
         if (value[31:5] !== 0) fail($sformatf("STATUS %h has bits above 4", value));
         if (value[4:0] != 0) status_busy++;
+        status_all &= value[4:0];
+        status_any |= value[4:0];
       end
     end
     windows_final = 1;
     if (map_ptr >= map_count) fail("map stream ended before register set 2 was written");
     if (status_busy == 0) fail("STATUS showed no busy unit during the stream");
+
+    // the stream is limited by the cost unit, so a written block always waits and a costing always runs
+    if (status_all[0] !== 1'b1 || status_all[2] !== 1'b1)
+      fail($sformatf("STATUS bits 0 and 2 not set in every read during the 4x4 stream (set in every read: %b)", status_all));
+    $display("STATUS during the 4x4 stream: bits %b in every read, %b in some", status_all, status_any);
     for (int w = 0; w < TABLE_WORDS; w += 13) begin
       if (table_known[w]) reg_read_check(12'h100 + 2 * w + 1, table_shadow[w][63:32], $sformatf("TABLE_HI[%0d] during the stream", w));
     end
