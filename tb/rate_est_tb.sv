@@ -24,8 +24,15 @@ module rate_est_tb;
   localparam int BLOCK_CYCLES_64 = 568;
   localparam int COSTING_CYCLES = 12;
 
-  // register port bounds, in edges after the request is first sampled
-  localparam int TABLE_WAIT_LIMIT = 24;
+  // result latencies with the units idle and every ready high, from the input transfer (map: last group plus walk)
+  localparam int COLOR_LATENCY = 7;
+  localparam int VECTOR_LATENCY = 6;
+  localparam int MAP_LATENCY = 28;
+
+  // register port, reg_ack high in the cycle after edge t plus these, t being the first sample of the request
+  localparam int SIMPLE_WAIT = 2;
+  localparam int TABLE_IDLE_WAIT = 4;
+  localparam int TABLE_WAIT_LIMIT = 15;
   localparam int REG_TIMEOUT = 2000;
 
   localparam int STALL_LIMIT = 30000;
@@ -238,21 +245,7 @@ module rate_est_tb;
   endfunction
 
   function automatic int walk_cycles(input logic [TAG_W-1:0] tag);
-    int width;
-    int height;
-    int cycles;
-    int low;
-    int high;
-    width = block_width(tag);
-    height = block_height(tag);
-    cycles = 0;
-    for (int d = 0; d <= width + height - 2; d++) begin
-      low = (d - width + 1 > 0) ? (d - width + 1) >> 3 : 0;
-      high = (height + 7) / 8 - 1;
-      if (d >> 3 < high) high = d >> 3;
-      if (high >= low) cycles += high - low + 1;
-    end
-    return cycles;
+    return block_height(tag) + (block_height(tag) + 7) / 8 * (block_width(tag) - 1);
   endfunction
 
   // blocks of the map stream
@@ -365,13 +358,12 @@ module rate_est_tb;
     return value;
   endfunction
 
-  // windows of a register set written during traffic
+  // first samples of the first and last changing writes of a register set written during traffic
   bit     track_windows = 0;
   longint map_window_open = NEVER;
-  longint map_window_close = -1;
+  longint map_window_close = NEVER;
   longint bv_window_open = NEVER;
-  longint bv_window_close = -1;
-  bit     windows_final = 0;
+  longint bv_window_close = NEVER;
 
   // register port monitor
   bit     reg_pending = 0;
@@ -405,14 +397,13 @@ module rate_est_tb;
   end
 
   // register hub
-  int simple_wait = -1;
+  bit port_idle = 0;
   int table_wait_max = 0;
   int table_accesses = 0;
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, input int hold_after = 0);
     longint sample;
-    longint acknowledged;
     int     wait_edges;
     int     word;
     bit     changes;
@@ -428,7 +419,6 @@ module rate_est_tb;
         fail($sformatf("no reg_ack for %s of address %h within %0d cycles", write ? "write" : "read", address, REG_TIMEOUT));
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
-    acknowledged = edge_count;
     wait_edges = int'(edge_count - 1 - sample);
     repeat (hold_after + 1) @(negedge clk);
     reg_req = 1'b0;
@@ -441,13 +431,13 @@ module rate_est_tb;
       table_accesses++;
       if (wait_edges > table_wait_max) table_wait_max = wait_edges;
       if (wait_edges > TABLE_WAIT_LIMIT)
-        fail($sformatf("table access to %h acknowledged %0d cycles after it was sampled, limit %0d",
-                       address, wait_edges, TABLE_WAIT_LIMIT));
+        fail($sformatf("table access to %h acknowledged after edge t+%0d, limit t+%0d", address, wait_edges, TABLE_WAIT_LIMIT));
+      if (port_idle && wait_edges != TABLE_IDLE_WAIT)
+        fail($sformatf("table access to %h with the port idle acknowledged after edge t+%0d, expected t+%0d",
+                       address, wait_edges, TABLE_IDLE_WAIT));
     end else begin
-      if (simple_wait < 0) simple_wait = wait_edges;
-      if (wait_edges != simple_wait)
-        fail($sformatf("access to %h acknowledged after %0d cycles, earlier simple accesses after %0d",
-                       address, wait_edges, simple_wait));
+      if (wait_edges != SIMPLE_WAIT)
+        fail($sformatf("access to %h acknowledged after edge t+%0d, expected t+%0d", address, wait_edges, SIMPLE_WAIT));
     end
 
     // shadow and windows
@@ -460,7 +450,7 @@ module rate_est_tb;
         table_known[word] = 1;
         if (track_windows && changes) begin
           if (map_window_open == NEVER) map_window_open = sample;
-          map_window_close = acknowledged;
+          map_window_close = sample;
         end
       end
     end
@@ -470,7 +460,7 @@ module rate_est_tb;
       vcost_known[vcost_word(address)] = 1;
       if (track_windows && changes) begin
         if (bv_window_open == NEVER) bv_window_open = sample;
-        bv_window_close = acknowledged;
+        bv_window_close = sample;
       end
     end
   endtask
@@ -684,10 +674,6 @@ module rate_est_tb;
   int     map_results = 0;
   int     pal_results = 0;
   int     bv_results = 0;
-  int     either_results = 0;
-  int     either_old = 0;
-  int     either_new = 0;
-  int     either_mixed = 0;
   longint result_edge [BLOCK_DEPTH];
   longint last_progress = 0;
 
@@ -705,13 +691,21 @@ module rate_est_tb;
                      block_width(tag), block_height(tag), tag[16], tag[19:17], tag[21:20], tag[TAG_W-2:22]);
   endfunction
 
+  // results of a run that writes a register set during traffic are judged after the run
+  typedef struct {
+    int                  line;
+    longint              accepted;
+    longint              transferred;
+    logic [BV_EXP_W-1:0] value;
+  } record_t;
+
+  record_t map_records [$];
+  record_t bv_records [$];
+  bit      exact_latency = 0;
+
   always @(posedge clk) begin
     entry_t entry;
     logic [MAP_EXP_W-1:0] got;
-    logic [MAP_EXP_W-1:0] want;
-    logic [MAP_EXP_W-1:0] want2;
-    bit old_set;
-    bit new_set;
     if (edge_count >= 2 && res_map_valid === 1'b1 && res_map_ready === 1'b1) begin
       got = {res_map_id, res_map_cost};
       last_progress = edge_count;
@@ -719,22 +713,11 @@ module rate_est_tb;
       entry = map_queue.pop_front();
       map_results++;
       result_edge[entry.line] = edge_count;
-      want = map_exp[entry.line];
-      want2 = map_exp2[entry.line];
-      old_set = map_window_open == NEVER || edge_count < map_window_open;
-      new_set = windows_final && entry.accepted > map_window_close;
-      if (old_set || new_set) begin
-        if (old_set && new_set) fail("register window bookkeeping inconsistent");
-        if (got !== (old_set ? want : want2))
-          fail($sformatf("res_map mismatch for %s: got %s, expected %s (register set %0d)",
-                         block_text(entry.line), map_costs(got), map_costs(old_set ? want : want2), old_set ? 1 : 2));
-      end else begin
-        if (got[MAP_EXP_W-1 -: 8] !== want[MAP_EXP_W-1 -: 8])
-          fail($sformatf("res_map id %h, expected %h for %s", got[MAP_EXP_W-1 -: 8], want[MAP_EXP_W-1 -: 8], block_text(entry.line)));
-        either_results++;
-        if (got === want) either_old++;
-        else if (got === want2) either_new++;
-        else either_mixed++;
+      if (track_windows) begin
+        map_records.push_back('{entry.line, entry.accepted, edge_count, BV_EXP_W'(got)});
+      end else if (got !== map_exp[entry.line]) begin
+        fail($sformatf("res_map mismatch for %s: got %s, expected %s",
+                       block_text(entry.line), map_costs(got), map_costs(map_exp[entry.line])));
       end
     end
     if (edge_count == reset_a + 1) map_queue.delete();
@@ -754,6 +737,9 @@ module rate_est_tb;
         fail($sformatf("res_color mismatch for palette line %0d: got id %h cand %0d cost %0d, expected id %h cand %0d cost %0d",
                        entry.line, got[34:27], got[26:24], got[23:0],
                        pal_exp[entry.line][34:27], pal_exp[entry.line][26:24], pal_exp[entry.line][23:0]));
+      if (exact_latency && edge_count != entry.accepted + COLOR_LATENCY)
+        fail($sformatf("res_color for palette line %0d taken at edge %0d, %0d edges after its transfer, expected %0d",
+                       entry.line, edge_count, edge_count - entry.accepted, COLOR_LATENCY));
     end
     if (edge_count == reset_a + 1) pal_queue.delete();
   end
@@ -766,30 +752,73 @@ module rate_est_tb;
   always @(posedge clk) begin
     entry_t entry;
     logic [BV_EXP_W-1:0] got;
-    logic [BV_EXP_W-1:0] want;
-    bit old_set;
-    bit new_set;
     if (edge_count >= 2 && res_bv_valid === 1'b1 && res_bv_ready === 1'b1) begin
       got = {res_bv_id, res_bv_cost, res_bv_ref};
       last_progress = edge_count;
       if (bv_queue.size() == 0) fail($sformatf("unexpected res_bv result %s", bv_text(got)));
       entry = bv_queue.pop_front();
       bv_results++;
-      old_set = bv_window_open == NEVER || edge_count < bv_window_open;
-      new_set = windows_final && entry.accepted > bv_window_close;
-      if (old_set || new_set) begin
-        want = old_set ? bv_exp[entry.line] : bv_exp2[entry.line];
-        if (got !== want)
-          fail($sformatf("res_bv mismatch for vector line %0d: got %s, expected %s (register set %0d)",
-                         entry.line, bv_text(got), bv_text(want), old_set ? 1 : 2));
-      end else begin
-        if (got[107:100] !== bv_exp[entry.line][107:100])
-          fail($sformatf("res_bv id %h, expected %h for vector line %0d", got[107:100], bv_exp[entry.line][107:100], entry.line));
-        either_results++;
+      if (track_windows) begin
+        bv_records.push_back('{entry.line, entry.accepted, edge_count, got});
+      end else if (got !== bv_exp[entry.line]) begin
+        fail($sformatf("res_bv mismatch for vector line %0d: got %s, expected %s", entry.line, bv_text(got), bv_text(bv_exp[entry.line])));
       end
+      if (exact_latency && edge_count != entry.accepted + VECTOR_LATENCY)
+        fail($sformatf("res_bv for vector line %0d taken at edge %0d, %0d edges after its transfer, expected %0d",
+                       entry.line, edge_count, edge_count - entry.accepted, VECTOR_LATENCY));
     end
     if (edge_count == reset_a + 1) bv_queue.delete();
   end
+
+  // a write is seen from the transfers at or after its first sample t and by no result taken before t
+  int either_map = 0;
+  int either_old = 0;
+  int either_new = 0;
+  int either_bv = 0;
+
+  task automatic check_records();
+    record_t record;
+    bit old_set;
+    bit new_set;
+    logic [MAP_EXP_W-1:0] got;
+    foreach (map_records[i]) begin
+      record = map_records[i];
+      got = record.value[MAP_EXP_W-1:0];
+      old_set = map_window_open == NEVER || record.transferred < map_window_open;
+      new_set = map_window_close != NEVER && record.accepted >= map_window_close;
+      if (old_set && got !== map_exp[record.line])
+        fail($sformatf("res_map mismatch for %s, taken at edge %0d before the first table write: got %s, expected %s",
+                       block_text(record.line), record.transferred, map_costs(got), map_costs(map_exp[record.line])));
+      if (new_set && got !== map_exp2[record.line])
+        fail($sformatf("res_map mismatch for %s, last group at edge %0d after the last table write: got %s, expected %s",
+                       block_text(record.line), record.accepted, map_costs(got), map_costs(map_exp2[record.line])));
+      if (!old_set && !new_set) begin
+        if (got[MAP_EXP_W-1 -: 8] !== map_exp[record.line][MAP_EXP_W-1 -: 8])
+          fail($sformatf("res_map id %h, expected %h for %s", got[MAP_EXP_W-1 -: 8], map_exp[record.line][MAP_EXP_W-1 -: 8], block_text(record.line)));
+        either_map++;
+        if (got === map_exp[record.line]) either_old++;
+        if (got === map_exp2[record.line]) either_new++;
+      end
+    end
+
+    // res_bv is never held off here, so a set transferred before t sees the old value
+    foreach (bv_records[i]) begin
+      record = bv_records[i];
+      old_set = bv_window_open == NEVER || record.accepted < bv_window_open;
+      new_set = bv_window_close != NEVER && record.accepted >= bv_window_close;
+      if (old_set && record.value !== bv_exp[record.line])
+        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d before the first vector-cost write: got %s, expected %s",
+                       record.line, record.accepted, bv_text(record.value), bv_text(bv_exp[record.line])));
+      if (new_set && record.value !== bv_exp2[record.line])
+        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d after the last vector-cost write: got %s, expected %s",
+                       record.line, record.accepted, bv_text(record.value), bv_text(bv_exp2[record.line])));
+      if (!old_set && !new_set) begin
+        if (record.value[107:100] !== bv_exp[record.line][107:100])
+          fail($sformatf("res_bv id %h, expected %h for vector line %0d", record.value[107:100], bv_exp[record.line][107:100], record.line));
+        either_bv++;
+      end
+    end
+  endtask
 
   // a stalled result holds its value
   logic [MAP_EXP_W-1:0] held_map = '0;
@@ -853,6 +882,7 @@ module rate_est_tb;
   endtask
 
   task automatic start_streams();
+    port_idle = 0;
     map_on = map_count > 0;
     pal_on = pal_count > 0;
     bv_on = bv_count > 0;
@@ -870,6 +900,7 @@ module rate_est_tb;
     res_color_mode = 0;
     res_bv_mode = 0;
     repeat (200) @(posedge clk);
+    port_idle = 1;
   endtask
 
   task automatic check_totals();
@@ -979,6 +1010,7 @@ module rate_est_tb;
     int measured;
     logic [31:0] status;
     strict_ready = 1;
+    exact_latency = 1;
     pal_repeat = pal_count > 0;
     bv_repeat = bv_count > 0;
     start_streams();
@@ -1010,31 +1042,28 @@ module rate_est_tb;
     $display("FIGURE block_cycles %0d", worst);
     if (worst != BLOCK_CYCLES_64)
       fail($sformatf("steady-state 64x64 block interval %0d cycles, the specification gives %0d", worst, BLOCK_CYCLES_64));
+    check_rate_rule();
     check_idle_status();
   endtask
 
-  task automatic run_mixed();
-    longint offset;
+  // with res_map_ready high and no table access, a walk starts at the later of the previous walk's end
+  // and its own write's end, and a costing at most every twelve cycles
+  task automatic check_rate_rule();
     longint predicted;
     longint walk_limited;
-    int checked;
-    run_streams(0, 0);
-
-    // a walk starts at the later of the previous walk's end and its own write's end
-    offset = result_edge[0] - last_accept[0] - walk_cycles(block_tag[0]);
-    checked = 0;
-    for (int b = 1; b < block_count; b++) begin
-      walk_limited = result_edge[b-1] + walk_cycles(block_tag[b]);
-      predicted = last_accept[b] + offset + walk_cycles(block_tag[b]);
-      if (walk_limited > predicted) predicted = walk_limited;
-      if (result_edge[b-1] + COSTING_CYCLES > predicted) predicted = result_edge[b-1] + COSTING_CYCLES;
+    for (int b = 0; b < block_count; b++) begin
+      predicted = last_accept[b] + walk_cycles(block_tag[b]) + MAP_LATENCY;
+      if (b > 0) begin
+        walk_limited = result_edge[b-1] + walk_cycles(block_tag[b]);
+        if (walk_limited > predicted) predicted = walk_limited;
+        if (result_edge[b-1] + COSTING_CYCLES > predicted) predicted = result_edge[b-1] + COSTING_CYCLES;
+      end
       if (result_edge[b] != predicted)
-        fail($sformatf("%s result at edge %0d, the rate rule gives %0d (previous result %0d, last group at %0d, walk %0d cycles, latency %0d)",
-                       block_text(b), result_edge[b], predicted, result_edge[b-1], last_accept[b],
-                       walk_cycles(block_tag[b]), offset));
-      checked++;
+        fail($sformatf("%s taken at edge %0d, the rate rule gives %0d (last group at %0d, walk %0d cycles, previous result at %0d)",
+                       block_text(b), result_edge[b], predicted, last_accept[b], walk_cycles(block_tag[b]),
+                       b > 0 ? result_edge[b-1] : -1));
     end
-    $display("rate rule checked on %0d blocks, latency from last group to result %0d cycles beyond the walk", checked, offset);
+    $display("rate rule holds for %0d blocks", block_count);
   endtask
 
   // back-pressure: each result ready is held low until its input has stalled for ten blocks or transfers
@@ -1208,9 +1237,9 @@ module rate_est_tb;
     ack_edge = edge_count;
     reg_req = 1'b0;
     if (value !== ID_VALUE) fail($sformatf("ID read first sampled at B+4 gave %h", value));
-    if (ack_edge - 1 - (reset_b + 4) != simple_wait)
-      fail($sformatf("read held from inside reset acknowledged at edge %0d, %0d edges after B+4, simple accesses take %0d",
-                     ack_edge - 1, ack_edge - 1 - (reset_b + 4), simple_wait));
+    if (ack_edge - 1 != reset_b + 4 + SIMPLE_WAIT)
+      fail($sformatf("read held from inside reset acknowledged after edge %0d, expected B+4+%0d = %0d",
+                     ack_edge - 1, SIMPLE_WAIT, reset_b + 4 + SIMPLE_WAIT));
     if (map_on && map_accept_at_b4 < 0) fail("no map transfer at B+4");
     if (pal_on && pal_accept_at_b4 < 0) fail("no palette transfer at B+4");
     if (bv_on && bv_accept_at_b4 < 0) fail("no vector transfer at B+4");
@@ -1260,6 +1289,7 @@ module rate_est_tb;
     check_register_map();
 
     // vector sets spread over the whole map stream, so that some see each register set
+    exact_latency = 1;
     map_gap = 0;
     pal_gap = 0;
     bv_gap = 95;
@@ -1282,7 +1312,6 @@ module rate_est_tb;
         status_any |= value[4:0];
       end
     end
-    windows_final = 1;
     if (map_ptr >= map_count) fail("map stream ended before register set 2 was written");
     if (status_busy == 0) fail("STATUS showed no busy unit during the stream");
 
@@ -1298,13 +1327,16 @@ module rate_est_tb;
     end
     drain();
     check_totals();
+    check_records();
     check_register_readback();
     check_idle_status();
-    $display("set 2 windows: tables %0d to %0d, vector costs %0d to %0d; %0d results inside (map old %0d, new %0d, mixed %0d)",
-             map_window_open, map_window_close, bv_window_open, bv_window_close,
-             either_results, either_old, either_new, either_mixed);
-    $display("table accesses %0d, longest wait %0d cycles (limit %0d), simple access wait %0d",
-             table_accesses, table_wait_max, TABLE_WAIT_LIMIT, simple_wait);
+    $display("table writes first sampled from edge %0d to %0d, blocks in between %0d (%0d as set 1, %0d as set 2)",
+             map_window_open, map_window_close, either_map, either_old, either_new);
+    $display("vector-cost writes first sampled from edge %0d to %0d, vector sets in between %0d",
+             bv_window_open, bv_window_close, either_bv);
+    if (map_window_open == NEVER || bv_window_open == NEVER) fail("register set 2 changed no table word or no vector cost");
+    $display("table accesses %0d, longest acknowledge after edge t+%0d (limit t+%0d)",
+             table_accesses, table_wait_max, TABLE_WAIT_LIMIT);
   endtask
 
   // run selection
@@ -1322,11 +1354,16 @@ module rate_est_tb;
              test_name, map_count, block_count, total_walk, pal_count, bv_count, regs_count, regs2_count);
 
     power_up();
+    port_idle = 1;
     write_set(1);
 
     case (test_name)
       "workload": run_workload();
-      "mixed": run_mixed();
+      "mixed": begin
+        exact_latency = 1;
+        run_streams(0, 0);
+        check_rate_rule();
+      end
       "backpressure": run_backpressure();
       "reset": run_reset();
       "tables": run_tables();
@@ -1335,10 +1372,15 @@ module rate_est_tb;
         withdraw = 10;
         run_streams(25, 1);
       end
-      "color", "vector": run_streams(10, 1);
+      "color", "vector": begin
+        exact_latency = 1;
+        run_streams(10, 0);
+      end
       "shapes", "rows", "worst": begin
         strict_ready = 1;
+        exact_latency = 1;
         run_streams(0, 0);
+        check_rate_rule();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
