@@ -90,10 +90,12 @@ module index_bank #(
   end
 
   // a single-port SRAM must never see a read and a write in one cycle
-  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
     if (!rst && rd_en && wr_en) begin
       assert (rd_half != wr_half);
     end
   end
+`endif
 
 endmodule

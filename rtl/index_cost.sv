@@ -24,11 +24,12 @@ module index_cost #(
 
   localparam int DESC_W = 22 + 3 * C;
   localparam int INFO_W = 14 + 3 * C;
-  localparam int SET_W = 480 * C;
   localparam int CAND_W = 480;
   localparam int CHUNK_W = 48;
-  localparam int SETS = 3;
+  localparam int HOLD_CREDITS = 3;
+  localparam int SETS = 2;
   localparam int QUEUE = 4;
+  localparam int ROWS = 32;
   localparam logic [3:0] LAST_READ = 4'd9;
   localparam logic [3:0] SIZE_STEP = 4'd10;
   localparam logic [3:0] MODE_STEP = 4'd11;
@@ -44,6 +45,34 @@ module index_cost #(
     return (5'(index) < short_codes) ? width - 3'd1 : width;
   endfunction
 
+  // rows left after one carry-save level
+  function automatic int rows_after(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int count;
+    int left;
+    count = 0;
+    left = rows;
+    while (left > 3) begin
+      left = rows_after(left);
+      count++;
+    end
+    return count;
+  endfunction
+
+  localparam int LEVELS = levels_for(ROWS);
+
+  function automatic int rows_at(input int level);
+    int left;
+    left = ROWS;
+    for (int step = 0; step < level; step++) begin
+      left = rows_after(left);
+    end
+    return left;
+  endfunction
+
   // credits
   logic [1:0] hold_credits;
   logic [2:0] result_credits;
@@ -52,7 +81,7 @@ module index_cost #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_credits <= 2'(SETS);
+      hold_credits <= 2'(HOLD_CREDITS);
       result_credits <= 3'(QUEUE);
     end else begin
       hold_credits <= hold_credits - 2'(walk_start) + 2'(set_release);
@@ -62,8 +91,8 @@ module index_cost #(
 
   assign walk_allow = (hold_credits != 2'd0) & (result_credits != 3'd0);
 
-  // descriptors of blocks being walked, at most one per holding set
-  logic [INFO_W-1:0] desc_fifo [SETS];
+  // descriptors of blocks being walked, at most one per hold credit
+  logic [INFO_W-1:0] desc_fifo [HOLD_CREDITS];
   logic [1:0]        desc_write_ptr;
   logic [1:0]        desc_read_ptr;
   logic [INFO_W-1:0] walk_info;
@@ -78,10 +107,10 @@ module index_cost #(
       desc_read_ptr <= '0;
     end else begin
       if (walk_start) begin
-        desc_write_ptr <= (desc_write_ptr == 2'd2) ? 2'd0 : desc_write_ptr + 2'd1;
+        desc_write_ptr <= (desc_write_ptr == 2'(HOLD_CREDITS - 1)) ? 2'd0 : desc_write_ptr + 2'd1;
       end
       if (xfer) begin
-        desc_read_ptr <= (desc_read_ptr == 2'd2) ? 2'd0 : desc_read_ptr + 2'd1;
+        desc_read_ptr <= (desc_read_ptr == 2'(HOLD_CREDITS - 1)) ? 2'd0 : desc_read_ptr + 2'd1;
       end
     end
   end
@@ -95,15 +124,18 @@ module index_cost #(
   assign xfer_info = desc_fifo[desc_read_ptr];
 
   // holding sets
-  logic [SET_W-1:0]  set_counts [SETS];
-  logic [INFO_W-1:0] set_info [SETS];
-  logic [3*C-1:0]    set_uniform [SETS];
-  logic [SETS-1:0]   set_full;
-  logic [1:0]        fill_ptr;
-  logic [1:0]        start_ptr;
-  logic [1:0]        cost_set;
-  logic              read_chunk;
-  logic [3*C-1:0]    xfer_uniform;
+  // Two sets serve three hold credits. A set is released ten cycles after its costing starts, and the
+  // walks and the counter pipeline keep any xfer at least one cycle behind the release of the set two
+  // blocks back, so an xfer never meets two full sets.
+  logic [CAND_W*C-1:0] set_counts [SETS];
+  logic [INFO_W-1:0]   set_info [SETS];
+  logic [3*C-1:0]      set_uniform [SETS];
+  logic [SETS-1:0]     set_full;
+  logic                fill_ptr;
+  logic                start_ptr;
+  logic                cost_set;
+  logic                read_chunk;
+  logic [3*C-1:0]      xfer_uniform;
 
   always_comb begin
     for (int k = 0; k < C; k++) begin
@@ -114,11 +146,11 @@ module index_cost #(
   // the set being costed rotates by one chunk a read, so its next chunk is always at the bottom
   for (genvar set = 0; set < SETS; set++) begin : g_set
     always_ff @(posedge clk) begin
-      if (xfer & (fill_ptr == 2'(set))) begin
+      if (xfer & (fill_ptr == 1'(set))) begin
         set_counts[set] <= counts;
         set_info[set] <= xfer_info;
         set_uniform[set] <= xfer_uniform;
-      end else if (read_chunk & (cost_set == 2'(set))) begin
+      end else if (read_chunk & (cost_set == 1'(set))) begin
         for (int k = 0; k < C; k++) begin
           set_counts[set][k*CAND_W +: CAND_W] <= {set_counts[set][k*CAND_W +: CHUNK_W], set_counts[set][k*CAND_W+CHUNK_W +: CAND_W-CHUNK_W]};
         end
@@ -129,33 +161,41 @@ module index_cost #(
   always_ff @(posedge clk) begin
     if (rst) begin
       set_full <= '0;
-      fill_ptr <= '0;
+      fill_ptr <= 1'b0;
     end else begin
       for (int set = 0; set < SETS; set++) begin
-        if (xfer & (fill_ptr == 2'(set))) begin
+        if (xfer & (fill_ptr == 1'(set))) begin
           set_full[set] <= 1'b1;
-        end else if (set_release & (cost_set == 2'(set))) begin
+        end else if (set_release & (cost_set == 1'(set))) begin
           set_full[set] <= 1'b0;
         end
       end
       if (xfer) begin
-        fill_ptr <= (fill_ptr == 2'd2) ? 2'd0 : fill_ptr + 2'd1;
+        fill_ptr <= ~fill_ptr;
       end
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && xfer) begin
+      assert (!set_full[fill_ptr]);
+    end
+  end
+`endif
+
   // table port: a costing holds it for 12 cycles, and a waiting table access takes the cycle before the next costing
-  logic             port_cost;
-  logic [3:0]       port_step;
-  logic             port_table;
-  logic             table_ack;
-  logic             port_free;
-  logic             table_wait;
-  logic             grant_table;
-  logic             start_cost;
+  logic              port_cost;
+  logic [3:0]        port_step;
+  logic              port_table;
+  logic              table_ack;
+  logic              port_free;
+  logic              table_wait;
+  logic              grant_table;
+  logic              start_cost;
   logic [INFO_W-1:0] cost_info;
-  logic [3*C-1:0]   cost_uniform;
-  logic [7:0]       result_id;
+  logic [3*C-1:0]    cost_uniform;
+  logic [7:0]        result_id;
 
   assign port_free = ~port_cost | (port_step == MODE_STEP);
   assign table_wait = tbl_req & ~port_table & ~table_ack;
@@ -168,14 +208,14 @@ module index_cost #(
       port_step <= '0;
       port_table <= 1'b0;
       table_ack <= 1'b0;
-      start_ptr <= '0;
+      start_ptr <= 1'b0;
     end else begin
       port_table <= grant_table;
       table_ack <= port_table;
       if (start_cost) begin
         port_cost <= 1'b1;
         port_step <= '0;
-        start_ptr <= (start_ptr == 2'd2) ? 2'd0 : start_ptr + 2'd1;
+        start_ptr <= ~start_ptr;
       end else if (port_free) begin
         port_cost <= 1'b0;
       end else begin
@@ -196,11 +236,11 @@ module index_cost #(
   end
 
   // tables, one copy per candidate
-  logic              table_ce;
-  logic              table_we;
-  logic [C*64-1:0]   table_rdata;
-  logic              cost_plane;
-  logic [2:0]        cost_bsize;
+  logic            table_ce;
+  logic            table_we;
+  logic [C*64-1:0] table_rdata;
+  logic            cost_plane;
+  logic [2:0]      cost_bsize;
 
   assign table_ce = port_cost | port_table;
   assign table_we = port_table & tbl_write;
@@ -262,9 +302,9 @@ module index_cost #(
   assign set_release = read_valid & (read_step == LAST_READ);
 
   // stage 2: costs and counts of four bins, or one byte with a count of one for the size and mode words
-  logic           data_valid;
-  logic           data_first;
-  logic           data_last;
+  logic            data_valid;
+  logic            data_first;
+  logic            data_last;
   logic [32*C-1:0] data_cost;
   logic [48*C-1:0] data_count;
 
@@ -289,47 +329,122 @@ module index_cost #(
     end
   end
 
-  // stage 3: products
-  logic            product_valid;
-  logic            product_first;
-  logic            product_last;
-  logic [80*C-1:0] product;
+  // stage 3: the 32 partial products of four bins reduced to three rows
+  logic            dot_valid;
+  logic            dot_first;
+  logic            dot_last;
+  logic [72*C-1:0] dot_rows;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid <= 1'b0;
+      dot_valid <= 1'b0;
     end else begin
-      product_valid <= data_valid;
+      dot_valid <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_first <= data_first;
-    product_last <= data_last;
-    for (int lane = 0; lane < 4 * C; lane++) begin
-      product[20*lane +: 20] <= 20'(data_count[12*lane +: 12]) * 20'(data_cost[8*lane +: 8]);
+    dot_first <= data_first;
+    dot_last <= data_last;
+  end
+
+  for (genvar k = 0; k < C; k++) begin : g_dot
+    logic [23:0] rows [LEVELS+1][ROWS];
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
+        assign rows[0][8*lane+bit_index] = data_cost[32*k+8*lane+bit_index] ? 24'(data_count[48*k+12*lane +: 12]) << bit_index : 24'd0;
+      end
+    end
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int IN = rows_at(level);
+      localparam int GROUPS = IN / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [23:0] a;
+        logic [23:0] b;
+        logic [23:0] c;
+        assign a = rows[level][3*group];
+        assign b = rows[level][3*group+1];
+        assign c = rows[level][3*group+2];
+        assign rows[level+1][2*group] = a ^ b ^ c;
+        assign rows[level+1][2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar rest = 3 * GROUPS; rest < IN; rest++) begin : g_rest
+        assign rows[level+1][rest-GROUPS] = rows[level][rest];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int row = 0; row < 3; row++) begin
+        dot_rows[72*k+24*row +: 24] <= rows[LEVELS][row];
+      end
     end
   end
 
-  // stage 4: sums, starting from 16 times the first index bits
+  // stage 4: carry-save accumulation, starting from 16 times the first index bits
+  logic            acc_done;
+  logic [24*C-1:0] acc_sum;
+  logic [24*C-1:0] acc_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_done <= 1'b0;
+    end else begin
+      acc_done <= dot_valid & dot_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dot_valid) begin
+      for (int k = 0; k < C; k++) begin
+        logic [23:0] level_sum [3];
+        logic [23:0] level_carry [3];
+        logic [23:0] base_sum;
+        logic [23:0] base_carry;
+        logic [23:0] row;
+        base_sum = dot_first ? {17'd0, cost_uniform[3*k +: 3], 4'd0} : acc_sum[24*k +: 24];
+        base_carry = dot_first ? 24'd0 : acc_carry[24*k +: 24];
+        for (int level = 0; level < 3; level++) begin
+          row = dot_rows[72*k+24*level +: 24];
+          level_sum[level] = base_sum ^ base_carry ^ row;
+          level_carry[level] = ((base_sum & base_carry) | (base_sum & row) | (base_carry & row)) << 1;
+          base_sum = level_sum[level];
+          base_carry = level_carry[level];
+        end
+        acc_sum[24*k +: 24] <= base_sum;
+        acc_carry[24*k +: 24] <= base_carry;
+      end
+    end
+  end
+
+  // stages 5 and 6: carry-propagate add in two 12-bit halves
+  logic            low_done;
+  logic [12*C-1:0] low_result;
+  logic [C-1:0]    low_carry;
+  logic [12*C-1:0] high_sum;
+  logic [12*C-1:0] high_carry;
   logic            sum_done;
   logic [24*C-1:0] sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      low_done <= 1'b0;
       sum_done <= 1'b0;
     end else begin
-      sum_done <= product_valid & product_last;
+      low_done <= acc_done;
+      sum_done <= low_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int k = 0; k < C; k++) begin
-        logic [23:0] base;
-        base = product_first ? {17'd0, cost_uniform[3*k +: 3], 4'd0} : sum[24*k +: 24];
-        sum[24*k +: 24] <= base + 24'(product[80*k +: 20]) + 24'(product[80*k+20 +: 20]) + 24'(product[80*k+40 +: 20]) + 24'(product[80*k+60 +: 20]);
-      end
+    for (int k = 0; k < C; k++) begin
+      {low_carry[k], low_result[12*k +: 12]} <= 13'(acc_sum[24*k +: 12]) + 13'(acc_carry[24*k +: 12]);
+      high_sum[12*k +: 12] <= acc_sum[24*k+12 +: 12];
+      high_carry[12*k +: 12] <= acc_carry[24*k+12 +: 12];
+      sum[24*k +: 24] <= {high_sum[12*k +: 12] + high_carry[12*k +: 12] + 12'(low_carry[k]), low_result[12*k +: 12]};
     end
   end
 
@@ -369,6 +484,6 @@ module index_cost #(
   assign res_id = queue_id[queue_head];
   assign res_cost = queue_cost[queue_head];
 
-  assign busy = (|set_full) | port_cost | port_table | table_ack | read_valid | data_valid | product_valid | sum_done | res_valid;
+  assign busy = (|set_full) | port_cost | port_table | table_ack | read_valid | data_valid | dot_valid | acc_done | low_done | sum_done | res_valid;
 
 endmodule
