@@ -420,31 +420,28 @@ module index_cost #(
     end
   end
 
-  // stages 5 and 6: carry-propagate add in two 12-bit halves
-  logic            low_done;
-  logic [12*C-1:0] low_result;
-  logic [C-1:0]    low_carry;
-  logic [12*C-1:0] high_sum;
-  logic [12*C-1:0] high_carry;
-  logic            sum_done;
+  // carry-propagate add into the queue, carry select over three 8-bit blocks
   logic [24*C-1:0] sum;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      low_done <= 1'b0;
-      sum_done <= 1'b0;
-    end else begin
-      low_done <= acc_done;
-      sum_done <= low_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < C; k++) begin
-      {low_carry[k], low_result[12*k +: 12]} <= 13'(acc_sum[24*k +: 12]) + 13'(acc_carry[24*k +: 12]);
-      high_sum[12*k +: 12] <= acc_sum[24*k+12 +: 12];
-      high_carry[12*k +: 12] <= acc_carry[24*k+12 +: 12];
-      sum[24*k +: 24] <= {high_sum[12*k +: 12] + high_carry[12*k +: 12] + 12'(low_carry[k]), low_result[12*k +: 12]};
+      logic [23:0] sum_row;
+      logic [23:0] carry_row;
+      logic [8:0]  low;
+      logic [8:0]  middle;
+      logic [8:0]  middle_carry;
+      logic [7:0]  high;
+      logic [7:0]  high_carry;
+      logic        middle_out;
+      sum_row = acc_sum[24*k +: 24];
+      carry_row = acc_carry[24*k +: 24];
+      low = 9'(sum_row[7:0]) + 9'(carry_row[7:0]);
+      middle = 9'(sum_row[15:8]) + 9'(carry_row[15:8]);
+      middle_carry = 9'(sum_row[15:8]) + 9'(carry_row[15:8]) + 9'd1;
+      high = sum_row[23:16] + carry_row[23:16];
+      high_carry = sum_row[23:16] + carry_row[23:16] + 8'd1;
+      middle_out = low[8] ? middle_carry[8] : middle[8];
+      sum[24*k +: 24] = {middle_out ? high_carry : high, low[8] ? middle_carry[7:0] : middle[7:0], low[7:0]};
     end
   end
 
@@ -463,18 +460,18 @@ module index_cost #(
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (sum_done) begin
+      if (acc_done) begin
         queue_tail <= queue_tail + 2'd1;
       end
       if (result_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(sum_done) - 3'(result_pop);
+      queue_count <= queue_count + 3'(acc_done) - 3'(result_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_done) begin
+    if (acc_done) begin
       queue_id[queue_tail] <= result_id;
       queue_cost[queue_tail] <= sum;
     end
@@ -484,6 +481,6 @@ module index_cost #(
   assign res_id = queue_id[queue_head];
   assign res_cost = queue_cost[queue_head];
 
-  assign busy = (|set_full) | port_cost | port_table | table_ack | read_valid | data_valid | dot_valid | acc_done | low_done | sum_done | res_valid;
+  assign busy = (|set_full) | port_cost | port_table | table_ack | read_valid | data_valid | dot_valid | acc_done | res_valid;
 
 endmodule
