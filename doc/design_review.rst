@@ -152,7 +152,7 @@ test or run that covers it.
        counts of earlier blocks still waited to be costed, and overwrite
        them.
      - high
-     - Separate holding and result credits, with three holding sets.
+     - Separate holding and result credits, with three holding credits.
      - ``bench run backpressure``, ``bench run tables``
    * - R19
      - After a reset in mid-block the sender continues the block, and the

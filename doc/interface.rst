@@ -233,7 +233,7 @@ channel    result valid from edge      earliest result transfer
 =========  ==========================  ===========================
 palette    T+6                         T+7
 vector     T+5                         T+6
-map        L+N+27                      L+N+28
+map        L+N+28                      L+N+29
 =========  ==========================  ===========================
 
 ``pal_ready`` and ``bv_ready`` fall only when their results back up or

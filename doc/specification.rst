@@ -234,7 +234,7 @@ Units and pipeline
      - 40 bins of 12 bits per map, each taking up to eight hits a cycle.
    * - cost unit
      - ``index_cost``
-     - Credits, descriptor FIFO, three holding sets, C cost tables in
+     - Credits, descriptor FIFO, two holding sets, C cost tables in
        128x64 SRAMs behind ``sram_128x64``, multipliers and the 4-entry
        result queue.
    * - color cost
@@ -355,7 +355,7 @@ at most 4,095 pixels, which fits 12 bits.
 Cost unit
 ---------
 
-At ``xfer`` the counts move into one of three holding sets, together with
+At ``xfer`` the counts move into one of two holding sets, together with
 the block's descriptor from the descriptor FIFO and the uniform-code
 length of each first index. A costing holds the table port for 12
 consecutive cycles. Steps 0 to 9 read the five context words of each
@@ -363,11 +363,12 @@ map's size code, the low half (ranks 0 to 3) in the even step and the
 high half in the odd step, with four 12x8 multiplies per map. Step 10
 reads the palette size word and step 11 the mode flag word, each as one
 byte with a count of one. Behind the SRAM the costing is pipelined through
-a data register, a product register and a sum register that starts from
-16 times the uniform-code length. The finished sums enter the 4-entry
+a data register, a register of the four products in carry-save form, and
+a carry-save accumulator that starts from 16 times the uniform-code
+length. A carry-select add loads the finished sums into the 4-entry
 result queue, whose head drives the result channel through the port skid
 buffer. The holding set is released as soon as its last counts have been
-read (step 9).
+read (step 9), ten cycles after its costing starts.
 
 A register table access uses the port for one cycle. It is granted in a
 cycle when the port is idle or in step 11 of a costing, and a waiting
@@ -473,16 +474,23 @@ Credits
 
 Two credit pools are needed to start a walk:
 
-- holding credits, 3, one per holding set, returned when the costing of
-  a set has read its counts;
+- holding credits, 3, returned when the costing of a block has read its
+  counts;
 - result credits, 4, one per result queue entry, returned when an entry
   leaves the queue for the port strip.
 
-``walk_start`` takes one credit of each. Because a walk starts only with
-a free holding set and a free result entry, the walker never stalls
-inside a block. Back-pressure on ``res_map`` stops blocks between blocks.
-The writer then fills the halves that are free and waits with
-``map_ready`` low.
+``walk_start`` takes one credit of each. Two holding sets serve the three
+holding credits. While both sets are full, the block with the third
+credit is still being walked or counted, and the length of a walk (at
+least 7 cycles) and of the counter pipeline keep its ``xfer`` at least one
+cycle behind the release of the set that the block two places earlier
+used. The cost unit asserts in simulation that an ``xfer`` never finds
+both sets full.
+
+Because a walk starts only with a holding credit and a free result entry,
+the walker never stalls inside a block. Back-pressure on ``res_map`` stops
+blocks between blocks. The writer then fills the halves that are free and
+waits with ``map_ready`` low.
 
 Rates
 =====
