@@ -124,9 +124,8 @@ module index_cost #(
   assign xfer_info = desc_fifo[desc_read_ptr];
 
   // holding sets
-  // Two sets serve three hold credits. A set is released ten cycles after its costing starts, and the
-  // walks and the counter pipeline keep any xfer at least one cycle behind the release of the set two
-  // blocks back, so an xfer never meets two full sets.
+  // two sets serve the three hold credits. A set is released ten cycles after its costing starts, and the walk
+  // and counter latencies keep every xfer at least one cycle behind the release of the set two blocks back.
   logic [CAND_W*C-1:0] set_counts [SETS];
   logic [INFO_W-1:0]   set_info [SETS];
   logic [3*C-1:0]      set_uniform [SETS];
