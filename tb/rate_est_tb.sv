@@ -27,7 +27,7 @@ module rate_est_tb;
   // result latencies with the units idle and every ready high, from the input transfer (map: last group plus walk)
   localparam int COLOR_LATENCY = 7;
   localparam int VECTOR_LATENCY = 6;
-  localparam int MAP_LATENCY = 28;
+  localparam int MAP_LATENCY = 29;
 
   // register port, reg_ack high in the cycle after edge t plus these, t being the first sample of the request
   localparam int SIMPLE_WAIT = 2;
