@@ -23,7 +23,7 @@ module color_cost (
   localparam int STEPS_1 = 4;
   localparam int STEPS_2 = 10;
 
-  // entry j of the palette takes part when j < n; size code 7 (n = 9) keeps all eight
+  // entry j of the palette takes part when j < n, and size code 7 (n = 9) keeps all eight
   function automatic logic [7:0] palette_mask(input logic [2:0] size);
     logic [7:0] mask;
     for (int j = 0; j < 8; j++) begin

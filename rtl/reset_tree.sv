@@ -17,7 +17,7 @@ module reset_tree #(
     rst_l1 <= rst_entry;
   end
 
-  // one register per unit group; keep stops synthesis from merging the copies into one
+  // one register per unit group, kept so that synthesis does not merge the copies
   for (genvar unit = 0; unit < NUNIT; unit++) begin : g_unit
     logic rst_copy;
 

@@ -22,7 +22,7 @@ module skid_buffer #(
 
   assign accept = in_valid & ready_q;
 
-  // out_ready only enables the output register, so the port input stays one gate from it
+  // out_ready drives only load enables, which keeps the logic behind the port input shallow
   assign main_load = out_ready | ~main_valid;
 
   // handshake
