@@ -1,0 +1,42 @@
+DESIGN := rate_est
+BUILD := build/$(DESIGN)
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+SOURCES := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+
+# a stage runs again only when the content of its inputs changed since its last good run
+# arguments: stage name, inputs, output, command
+define stage
+	@mkdir -p $(BUILD)
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+	  rm -f $(BUILD)/$(1).sha; \
+	  $(4) > $(BUILD)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$$hash" > $(BUILD)/$(1).sha; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan
+
+synth:
+	$(call stage,1_synth,$(SOURCES) flow/synth.tcl,$(BUILD)/1_synth.v,TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.txt,$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,3_pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl)
+
+check-floorplan: place
+	$(OPENROAD) flow/check_floorplan.tcl

@@ -1,0 +1,262 @@
+set build build/rate_est
+set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/4_place.odb"}]
+set start [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
+set pin_order [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.txt"}]
+
+set failures 0
+proc judge {ok message} {
+  if {$ok} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    if {[string match *WELLTAP* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
+  }
+  return $area
+}
+
+# starting utilization, before scan and repair and without the taps, as the outline was sized
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start
+set start_block [[$start_db getChip] getBlock]
+set dbu [$start_block getDbUnitsPerMicron]
+set core [$start_block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * [area_of [$start_block getInsts]] / $core_area}]
+judge [expr {abs($utilization - 52.0) <= 0.5}] [format "starting utilization %.2f%% (52%% within 0.5)" $utilization]
+
+read_db $placed
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set utilization [expr {100.0 * [area_of [$block getInsts]] / $core_area}]
+puts [format "placed utilization %.2f%%" $utilization]
+
+# outline
+set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
+judge [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.4f (1.5, west edge the long one)" $aspect]
+judge [expr {[$die xMin] == 0 && [$die yMin] == 0}] "die origin at 0 0"
+
+# macros by name: banks in two rows from the strip east, tables on the east edge
+set strip_x1 [expr {$core_x0 + 15.0}]
+set banks {}
+set tables {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram_half(\d)} $name -> bank half]} {
+    set north [expr {$bank < 4}]
+    set expected [expr {$north ? ($half == 0 ? "MY" : "R0") : ($half == 0 ? "R180" : "MX")}]
+    judge [expr {[$inst getOrient] eq $expected}] "$name orientation [$inst getOrient] ($expected)"
+    if {$north} {
+      set gap [expr {$core_y1 - [microns [$box yMax]]}]
+    } else {
+      set gap [expr {[microns [$box yMin]] - $core_y0}]
+    }
+    judge [expr {$gap >= 0 && $gap < 0.05}] [format "%s flush with its core edge (gap %.3f um)" $name $gap]
+    dict set banks $bank $half [list [microns [$box xMin]] [microns [$box xMax]]]
+    judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name placement fixed"
+  } elseif {[regexp {u_cost\.g_table\\?\[(\d+)\\?\]\.u_table} $name -> table]} {
+    judge [expr {[$inst getOrient] eq "R0"}] "$name orientation [$inst getOrient] (R0)"
+    set gap [expr {$core_x1 - [microns [$box xMax]]}]
+    judge [expr {$gap >= 0 && $gap < 0.06}] [format "%s on the east core edge (gap %.3f um)" $name $gap]
+    dict set tables $table [microns [$box yMin]]
+  } else {
+    judge 0 "$name is a macro outside the plan"
+  }
+}
+judge [expr {[dict size $banks] == 8 && [dict size $tables] >= 3}] "[dict size $banks] banks and [dict size $tables] cost tables found"
+
+# banks: first pair at the strip edge, pairs back to back, a 5 um channel with at least 4 um of rows
+set previous_x1 $strip_x1
+foreach bank [lsort -integer [dict keys $banks]] {
+  lassign [dict get $banks $bank 0] west_x0 west_x1
+  lassign [dict get $banks $bank 1] east_x0 east_x1
+  if {$bank % 4 == 0} {
+    set previous_x1 $strip_x1
+  }
+  judge [expr {$west_x0 - $previous_x1 >= 0 && $west_x0 - $previous_x1 < 0.06}] \
+    [format "bank %d starts %.3f um from its west neighbour" $bank [expr {$west_x0 - $previous_x1}]]
+  set previous_x1 $east_x1
+  set channel [expr {$east_x0 - $west_x1}]
+  judge [expr {abs($channel - 5.0) <= 0.1}] [format "bank %d channel %.3f um" $bank $channel]
+  set widest 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] >= $west_x1 && [microns [$box xMax]] <= $east_x0} {
+      set widest [expr {max($widest, [microns [$box dx]])}]
+    }
+  }
+  set least [expr {$channel - 2 * 0.5 - 2 * 0.054}]
+  judge [expr {$widest >= $least}] [format "bank %d channel rows %.3f um wide (halo at most 0.5 um leaves %.3f)" $bank $widest $least]
+}
+set order [lsort -integer [dict keys $tables]]
+for {set index 1} {$index < [llength $order]} {incr index} {
+  set table [lindex $order $index]
+  judge [expr {[dict get $tables $table] < [dict get $tables [lindex $order [expr {$index - 1}]]]}] \
+    "cost table $table south of table [lindex $order [expr {$index - 1}]]"
+}
+
+# port strip and the plan's region ceiling
+set strip_area [expr {($strip_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set strip_cells 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] && [microns [$box xMax]] <= $strip_x1} {
+    set strip_cells [expr {$strip_cells + [microns [$box getDX]] * [microns [$box getDY]]}]
+  }
+}
+set density [expr {100.0 * $strip_cells / $strip_area}]
+judge [expr {$density <= 65.0}] [format "port strip density %.1f%% (at most 65%%)" $density]
+
+# pins against the committed order
+set west {}
+set north {}
+set channel [open $pin_order]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line side port width
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend $side [expr {$width == 1 ? $port : "$port\[$bit\]"}]
+  }
+}
+close $channel
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+judge [expr {[llength $west] + [llength $north] == $signals}] \
+  "[llength $west] west and [llength $north] north pins listed for $signals signal ports"
+
+proc pin_place {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return {}
+}
+
+set index 0
+set last -1
+set misses 0
+foreach pin $west {
+  set place [pin_place $pin]
+  set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
+  if {$place eq ""} {
+    puts "  $pin is not placed"
+    incr misses
+  } else {
+    lassign $place found x0 y0 x1 y1
+    if {$found ne $layer || $x0 != [$die xMin] || $y0 <= $last} {
+      puts "  $pin on $found at [microns $x0] [microns $y0], expected $layer on the west edge north of the previous pin"
+      incr misses
+    }
+    set last $y0
+  }
+  incr index
+}
+judge [expr {$misses == 0}] "west pins in order, south to north, alternating M4 and M6 ($misses misses)"
+
+set last -1
+set misses 0
+foreach pin $north {
+  set place [pin_place $pin]
+  if {$place eq ""} {
+    puts "  $pin is not placed"
+    incr misses
+  } else {
+    lassign $place found x0 y0 x1 y1
+    if {$found ne "M5" || $y1 != [$die yMax] || $x0 <= $last} {
+      puts "  $pin on $found at [microns $x0] [microns $y0], expected M5 on the north edge east of the previous pin"
+      incr misses
+    }
+    set last $x0
+  }
+}
+judge [expr {$misses == 0}] "north pins in order, west to east, on M5 ($misses misses)"
+lassign [pin_place clk] found x0 y0 x1 y1
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+judge [expr {abs(($x0 + $x1) / 2.0 - $middle) <= 0.5 * $dbu}] \
+  [format "clk at %.3f um, the middle of the north edge is %.3f um" [microns [expr {($x0 + $x1) / 2.0}]] [microns $middle]]
+
+# layers: signals up to M7, supply pins on M9
+set top [$block getMaxRoutingLayer]
+set top_name [expr {$top > 0 ? [[$tech findRoutingLayer $top] getName] : "unset"}]
+judge [expr {$top_name eq "M7"}] "signal routing layers end at $top_name (M7)"
+foreach net {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  judge [expr {$layers eq "M9"}] "$net pins on [expr {$layers eq "" ? "no layer" : $layers}] (M9)"
+}
+
+# scan chains: 8 once stitched, while every SI still on a tie means no chain yet
+set scan_flops 0
+set tied 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL" && [string match scan_tie_* [$net getName]]} {
+      incr tied
+    }
+  }
+}
+judge [expr {$scan_flops > 0}] "$scan_flops scan flops"
+set outputs 0
+foreach bit {0 1 2 3 4 5 6 7} {
+  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr outputs
+    }
+  }
+}
+if {$tied == $scan_flops && $outputs == 0} {
+  puts "not checked: scan chain count, since the chains are not stitched yet"
+} else {
+  judge [expr {$tied == 0 && $outputs == 8}] "scan chains stitched to the 8 scan outputs ($tied flops still tied)"
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

@@ -1,0 +1,70 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/rate_est
+set_thread_count $::env(NUM_THREADS)
+
+read_db $build/3_pdn.odb
+
+# slow corner views, LVT and SLVT
+foreach vt {LVT SLVT} {
+  foreach name [list AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+source $platform/setRC.tcl
+
+# scan flops go in before placement, so that the placer sees their size and repair_design buffers scan_en
+source flow/scan_replace.tcl
+
+read_sdc constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SLVT is kept for timing repair after the clock tree, within its 35% share
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* *_ASAP7_75t_SL}
+
+# global placement
+set start [clock seconds]
+global_placement -timing_driven -routability_driven -density 0.62
+puts "global placement: [expr {[clock seconds] - $start}] s"
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+
+# the strip's density cap guides global placement only, since the detailed placer takes it as a hard blockage
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "placement: [expr {[clock seconds] - $start}] s"
+
+# every supply pin must reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/4_place.odb
+
+# timing at the slow corner
+estimate_parasitics -placement
+set report $build/3_place.rpt
+check_setup -verbose > $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 >> $report
+tee -file $report -append -quiet {report_design_area}
+
+# layout picture, drawn offscreen since there is no display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $build/4_place.png
