@@ -585,8 +585,8 @@ def case_worst():
         (1, 5, 0, [2, 3, 4, 5], [3, 3, 3, 3]),
     ]
     for plane, bsize_context, mode_context, size_codes, indices in blocks:
-        descriptor = case.descriptor(64, 64, plane, bsize_context, mode_context, size_codes)
-        maps = [[[index] * 64 for _ in range(64)] for index in indices]
+        descriptor = case.descriptor(64, 64, plane, bsize_context, mode_context, size_codes[:C])
+        maps = [[[index] * 64 for _ in range(64)] for index in indices[:C]]
         case.add_block(descriptor, maps)
     return case
 
@@ -596,13 +596,13 @@ def case_rows():
     rng = case.rng
 
     # the segment-boundary case: only pixel (7, 2) differs
-    descriptor = case.descriptor(64, 64, 0, 0, 0, [0, 1, 2, 3])
+    descriptor = case.descriptor(64, 64, 0, 0, 0, [0, 1, 2, 3, 4][:C])
     maps = [[[0] * 64 for _ in range(64)] for _ in range(C)]
     maps[0][7][2] = 1
     maps[1][7][2] = 1
     maps[1][15][9] = 2
     maps[2][23][40] = 3
-    maps[3][55][1] = 4
+    maps[2][55][1] = 4
     case.add_block(descriptor, maps)
 
     shapes = [(64, 64), (64, 56), (32, 24), (16, 64), (8, 16), (24, 40), (4, 64), (64, 16),

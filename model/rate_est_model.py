@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-CANDIDATES = 4
+CANDIDATES = 3
 PALETTE_MAX = 8
 CACHE_MAX = 16
 COLOR_BITS = 10

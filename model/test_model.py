@@ -392,7 +392,7 @@ def test_vcost_packing():
 
 def test_id_and_unmapped():
     registers = model.RegisterFile()
-    assert registers.read(0x000) == 0x52450104
+    assert registers.read(0x000) == 0x52450100 + model.CANDIDATES
     assert registers.read(0x1B8) == 0
     assert registers.read(0x213) == 0
     registers.write(0x1B8, 1)
@@ -409,7 +409,7 @@ def test_map_stream_first_group_rule():
     stream = model.MapStream(registers)
     rng = random.Random(5)
 
-    descriptor = model.BlockDescriptor(9, 8, 8, 1, 3, 2, [0, 3, 5, 6])
+    descriptor = model.BlockDescriptor(9, 8, 8, 1, 3, 2, [0, 3, 5, 6, 1][:model.CANDIDATES])
     maps = [gen_cases.random_map(rng, 8, 8, code + 2) for code in descriptor.size_codes]
     groups = model.block_groups(descriptor, maps)
     assert len(groups) == 8
@@ -429,17 +429,18 @@ def test_map_stream_first_group_rule():
     # the tag of a later group is ignored
     stream.push(*groups[0])
     for _, index in groups[1:-1]:
-        stream.push(rng.getrandbits(34), index)
-    assert stream.push(rng.getrandbits(34), groups[-1][1]) == expected
+        stream.push(rng.getrandbits(22 + 3 * model.CANDIDATES), index)
+    assert stream.push(rng.getrandbits(22 + 3 * model.CANDIDATES), groups[-1][1]) == expected
 
 
 def test_group_layout():
     # column 4k + j, row 2m + r, map k at bits ((j * 2 + r) * C + k) * 3
-    maps = [[[0] * 8 for _ in range(4)] for _ in range(4)]
+    candidates = model.CANDIDATES
+    maps = [[[0] * 8 for _ in range(4)] for _ in range(candidates)]
     maps[2][3][5] = 7
     # group 3 of an 8-wide block: column group 1, row pair 1, so (3, 5) is j 1, r 1
     index = model.pack_group_index(maps, 3, 8)
-    assert index == 7 << (((1 * 2 + 1) * 4 + 2) * 3)
+    assert index == 7 << (((1 * 2 + 1) * candidates + 2) * 3)
 
 
 # generated case files
@@ -471,10 +472,11 @@ def replay_maps(name, register_kinds):
     stream = model.MapStream(registers)
     results = []
     for line in read_case(name, "map"):
-        result = stream.push(line >> 96, line & ((1 << 96) - 1))
+        index_width = 24 * model.CANDIDATES
+        result = stream.push(line >> index_width, line & ((1 << index_width) - 1))
         if result:
             block_id, costs = result
-            results.append((block_id << 96) | model.pack_map_costs(costs))
+            results.append((block_id << index_width) | model.pack_map_costs(costs))
     return registers, results
 
 

@@ -1,5 +1,5 @@
 module rate_est #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

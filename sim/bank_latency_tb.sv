@@ -3,7 +3,7 @@ module bank_latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int C = 4;
+  localparam int C = 3;
   localparam int PIX_W = 3 * C;
   localparam int TAG_W = 23 + 3 * C;
   localparam int BLOCKS = 3;

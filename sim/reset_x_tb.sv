@@ -3,7 +3,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int C = 4;
+  localparam int C = 3;
   localparam int TAG_W = 23 + 3 * C;
   localparam int RESET_EDGES = 6;
   localparam int AFTER_RELEASE = 200;

@@ -3,7 +3,7 @@ module rate_est_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int C = 4;
+  localparam int C = 3;
   localparam int TAG_W = 23 + 3 * C;
   localparam int MAP_W = TAG_W + 24 * C;
   localparam int MAP_EXP_W = 8 + 24 * C;
