@@ -5,7 +5,7 @@ Donousa-RateEst interface
 The block has three input streams and three result channels on the west
 edge, facing mode decision, and the register port, clock, reset and scan
 on the north edge. Every west-edge channel is valid/ready, and every port
-is synchronous to ``clk``. Widths are given for ``CANDIDATES`` = 4 (C),
+is synchronous to ``clk``. Widths are given for ``CANDIDATES`` = 3 (C), the value built,
 with the general width where it depends on C. Every bus is a packed
 vector ``[W-1:0]``, and field k of a packed array is
 ``bus[k*WIDTH +: WIDTH]``.
@@ -35,11 +35,11 @@ Ports
      - Map group handshake.
    * - ``map_index``
      - in
-     - 24C (96)
+     - 24C (72)
      - Indices of one group, see Map group.
    * - ``map_tag``
      - in
-     - 23 + 3C (35)
+     - 23 + 3C (32)
      - Block descriptor and first-group bit, see Map group.
    * - ``res_map_valid``, ``res_map_ready``
      - out, in
@@ -51,7 +51,7 @@ Ports
      - Block id from the first group's tag.
    * - ``res_map_cost``
      - out
-     - 24C (96)
+     - 24C (72)
      - Cost of map k at ``[24k +: 24]``.
    * - ``pal_valid``, ``pal_ready``
      - in, out
@@ -176,7 +176,7 @@ k is ``map_index[((j*2 + r)*C + k)*3 +: 3]``, so ``map_index[j*6C +: 6C]``
 is the bank word of column j.
 
 ============  ===========  ============================================
-bits (C = 4)  general      field
+bits (C = 3)  general      field
 ============  ===========  ============================================
 [7:0]         [7:0]        block id
 [11:8]        [11:8]       width code, W/4 - 1
@@ -184,9 +184,9 @@ bits (C = 4)  general      field
 [16]          [16]         plane, 0 luma, 1 chroma
 [19:17]       [19:17]      palette block-size context
 [21:20]       [21:20]      palette mode context
-[33:22]       [21+3C:22]   size code of map k (colors - 2) at
+[30:22]       [21+3C:22]   size code of map k (colors - 2) at
                            ``[22+3k +: 3]``
-[34]          [22+3C]      first-group bit
+[31]          [22+3C]      first-group bit
 ============  ===========  ============================================
 
 Bits 0 to 21+3C of the first group's tag describe the block. Later groups
@@ -249,20 +249,20 @@ north in the order below, group by group and within a group in the order
 listed, each with bit 0 at its south end.
 
 =====  ============================================================  ==========
-group  ports, south to north                                         pins (C=4)
+group  ports, south to north                                         pins (C=3)
 =====  ============================================================  ==========
 1      ``bv_valid bv_ready bv_id bv_mask bv_vector bv_ref``          206
 2      ``res_bv_valid res_bv_ready res_bv_id res_bv_cost``           110
        ``res_bv_ref``
-3      ``res_map_valid res_map_ready res_map_id res_map_cost``       106
-4      ``map_valid map_ready map_tag map_index``                     133
+3      ``res_map_valid res_map_ready res_map_id res_map_cost``       82
+4      ``map_valid map_ready map_tag map_index``                     106
 5      ``pal_valid pal_ready pal_id pal_cand pal_plane pal_size``    342
        ``pal_color_a pal_color_b pal_cache pal_cache_count``
 6      ``res_color_valid res_color_ready res_color_id``              37
        ``res_color_cand res_color_cost``
 =====  ============================================================  ==========
 
-The west edge carries 730 + 51C signal pins, 934 at C = 4.
+The west edge carries 730 + 51C signal pins, 883 at C = 3.
 
 The north edge carries 98 pins on M5. ``clk`` is at the middle of the
 edge, and the others follow it to the east in the order ``rst_n reg_req
@@ -287,7 +287,7 @@ Registers
      - ``ID``
      - RO
      - 0x5245_0100 + C
-     - 0x5245_0104 at C = 4.
+     - 0x5245_0103 at C = 3.
    * - 0x001
      - ``STATUS``
      - RO

@@ -14,7 +14,7 @@ units of 1/16 bit. An input stream waits only on its own result channel,
 and the results of a channel leave in the order of its inputs.
 
 The index-map path carries most of the logic. C candidate maps
-(parameter ``CANDIDATES``, 4 by default) of a block up to 64x64 arrive in
+(parameter ``CANDIDATES``, 3 as built) of a block up to 64x64 arrive in
 groups of four columns by two rows. The input writer stores them in eight
 banks of ping-pong SRAMs, and a walker reads them back in anti-diagonal
 order, the order in which the entropy coder consumes them, eight pixels
@@ -345,7 +345,9 @@ Ranking lanes and counters
 Each lane registers, per map, the hit bit (valid and at least one of
 has-left and has-top), the context and the rank, one cycle after the lane
 register. Each of the 40C bins adds the number of lanes that hit it (0 to
-8) to a 12-bit count. On the first cycle of a block the bins load that
+8) to a 12-bit count. The increments are registered before the add,
+because decode, population count and the 12-bit add do not fit one
+cycle. On the first cycle of a block the bins load that
 number instead, so neither reset, a random power-up state nor an abandoned
 block leaves counts behind. In the cycle after the last update of a
 block, ``xfer`` is high with the final counts and the (0, 0) indices of
@@ -610,11 +612,11 @@ C        M (um2)    A estimate (um2)     core (um)
 =======  =========  ===================  =================
 
 =======================  =============  ==============
-figure                   estimate       measured
+figure (C = 3)           estimate       measured
 =======================  =============  ==============
-logic cells (C = 4)      50,500         from the first synthesis run, see runs/
-cell area (um2)          6,500          from the first synthesis run, see runs/
-core (um)                132 x 198      from the first synthesis run, see runs/
+logic cells              45,000         from the first synthesis run, see runs/
+cell area (um2)          5,790          from the first synthesis run, see runs/
+core (um)                127 x 190      from the first synthesis run, see runs/
 =======================  =============  ==============
 
 Regions
@@ -669,21 +671,25 @@ beside them. Routing crosses the macros on M5 to M7, since their
 obstructions stop at M4.
 
 Widths. The strip and a bank row need 15 + 86.88 = 101.9 um, inside the
-core width at every C (30 um to spare at C = 4). The band between the rows
-is the core height less 84 um, 114 um at C = 4, and holds the cost column
-of C x 21.6 um (86.4 um at C = 4, 108 um at C = 5 in a band of 121 um).
+core width at every C (25 um to spare in the smallest estimate, 127 um).
+The band between the rows is the core height less 84 um, 106 um in the
+estimate at C = 3, and holds the cost column of C x 21.6 um (64.8 um at
+C = 3, 108 um at C = 5 in a band of 121 um).
 
 Bank-to-lane distance. The lanes sit at the band center, about x = 58 um
 and mid-height. The farthest read pins are those of the outer banks,
-about 33 um across and 57 um plus the 16.4 um pin span down, so the
-longest run is about 105 um, taken in one stage.
+about 33 um across, and half the band height plus the 16.4 um pin span
+down. In the estimated outline at C = 3 that is 33 + 53 + 16 = 102 um,
+taken in one stage. The run grows by half of any growth of the core
+height, which the placed timing of the stage 4 to 5 paths must cover.
 
-Pins. The west edge carries 934 signal pins at C = 4 on M4 and M6,
+Pins. The west edge carries 883 signal pins at C = 3 on M4 and M6,
 alternating, each bus with bit 0 at its south end, in the order given in
-the interface specification. Spread over 198 um they are 0.21 um apart,
-so each layer carries a pin every 0.42 um, against track pitches of
-0.048 um (M4) and 0.064 um (M6). In that order the map pins span about
-y = 89 to 118 um, near mid-height and equally near both bank rows. The
+the interface specification. Spread over the 190 um of the estimated core
+height they are 0.22 um apart, so each layer carries a pin every 0.43 um,
+against track pitches of 0.048 um (M4) and 0.064 um (M6). In that order
+the map pins span 45% to 57% of the height (pins 398 to 503), near
+mid-height and equally near both bank rows. The
 register port, scan, ``clk`` and ``rst_n`` are on the north edge on M5,
 with ``clk`` at its middle. The pin-order file is the interface to mode
 decision and is checked against the placed pins.
@@ -702,13 +708,13 @@ Each macro has its own grid from M5 down to its M4 supply pins.
 
 Static IR drop must stay within 3% on each rail. The analysis adds 2.5 mW
 per index macro and 1.5 mW per cost macro at full rate to the power of
-the workload run, 16 x 2.5 + C x 1.5 = 46 mW of macro power at C = 4.
+the workload run, 16 x 2.5 + C x 1.5 = 44.5 mW of macro power at C = 3.
 
 Size parameter
 ==============
 
-``CANDIDATES`` (C) sets the number of maps costed per pass, 4 by default
-and legal from 3 to 5. The throughput in maps and the number of cost
+``CANDIDATES`` (C) sets the number of maps costed per pass. It is legal
+from 3 to 5 and set to 3. The throughput in maps and the number of cost
 macros scale with it, and so do:
 
 - ``map_index`` (24C bits), ``map_tag`` (23 + 3C bits) and
@@ -726,8 +732,12 @@ C        west pins   macros       map_tag
 5        985         21           38
 =======  ==========  ===========  ===========
 
-The cell count of about 50,000 is that of the synthesized logic cells,
-buffers and ties aside. About 5,500 of them scale with each map.
+The cell target of about 50,000 counts the synthesized logic cells,
+buffers and ties aside, and C is the value within 3 to 5 that comes
+nearest. The first synthesis at C = 4 counted 89,326 logic cells, about
+14,500 of them per map, far above the estimate of 5,500 per map made
+before synthesis. C = 3 (about 75,000) comes nearest, so the block is
+built at C = 3.
 
 Budgets
 =======
@@ -758,9 +768,9 @@ Budgets
      - about 105 um of wire and the rotation multiplexer between stage 4
        and stage 5, in one cycle.
    * - cells
-     - about 50,000 logic cells at C = 4, counted at the first synthesis.
-       Macro count (16 + C), west pins, tag width and outline follow
-       from C.
+     - about 50,000 logic cells, counted at the first synthesis, with C
+       set within 3 to 5 to come nearest (3). Macro count (16 + C), west
+       pins, tag width and outline follow from C.
    * - Vt
      - SLVT at most 35% of cells, LVT unrestricted.
    * - throughput
