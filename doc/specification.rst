@@ -347,9 +347,9 @@ has-left and has-top), the context and the rank, one cycle after the lane
 register. Each of the 40C bins adds the number of lanes that hit it (0 to
 8) to a 12-bit count. The increments are registered before the add,
 because decode, population count and the 12-bit add do not fit one
-cycle. On the first cycle of a block the bins load that
-number instead, so neither reset, a random power-up state nor an abandoned
-block leaves counts behind. In the cycle after the last update of a
+cycle. On the first cycle of a block the bins load that number instead,
+so neither reset, a random power-up state nor an abandoned block leaves
+counts behind. In the cycle after the last update of a
 block, ``xfer`` is high with the final counts and the (0, 0) indices of
 the C maps, captured from lane 0 on the first cycle. A 64x64 block counts
 at most 4,095 pixels, which fits 12 bits.
@@ -536,8 +536,8 @@ B+4      first transfer can complete, first register request
          can be sampled
 =======  =====================================================
 
-A reset needs only one edge that samples ``rst_n`` low.
-Transfers that complete at edge A or A+1 are discarded. They give no
+The interface specification gives the shortest reset, two edges that
+sample ``rst_n`` low. Transfers that complete at edge A or A+1 are discarded. They give no
 result, and a map group taken then does not count. A result still held
 inside the block after edge A+1 is lost. After reset the writer discards
 map groups until one carries the first-group bit. Unit control registers
@@ -580,13 +580,13 @@ Scan
 The block has full scan in 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``)
 balanced within 1%. The scan ports stand in the RTL with ``scan_out`` tied
 low. After global placement the project's own script replaces every
-flip-flop by its scan twin, ties scan enable to ``scan_en``, and stitches
-the chains in placement order. The flip-flops are mapped to DFFHQN cells only, because DFFHQx4 has no
-scan twin. The kit's scan flip-flop has no asynchronous reset, which the
-synchronous reset does not need. Shift runs at
-100 MHz in mode ``shift``. In mode ``func`` ``scan_en`` is held at 0 by
-case analysis, so it is never an at-speed path. It is timed in
-``shift``.
+flip-flop by its scan twin and ties scan enable to ``scan_en``, and the
+chains are stitched in placement order. The flip-flops are mapped to
+DFFHQN cells only, because DFFHQx4 has no scan twin. The kit's scan
+flip-flop has no asynchronous reset, which the synchronous reset does not
+need. Shift runs at 100 MHz in mode ``shift``. In mode ``func``
+``scan_en`` is held at 0 by case analysis, so it is never an at-speed
+path. It is timed in ``shift``.
 
 Floorplan
 =========
