@@ -136,7 +136,8 @@ test or run that covers it.
        the middle of the bank rows.
      - low
      - Order ``bv``, ``res_bv``, ``res_map``, ``map``, ``pal``,
-       ``res_color``, which puts them at about 89 to 118 um.
+       ``res_color``, which puts them near mid-height (45% to 57% of
+       the edge at C = 3).
      - floorplan check
    * - R17
      - The halves swapped at the walker's last issue, with two reads
