@@ -378,11 +378,8 @@ Reset
 
 The block has one clock and one reset, and the whole block is reset
 together. Edge A is the first rising edge of ``clk`` that samples
-``rst_n`` low, and edge B the first that samples it high again. ``rst_n``
-must be sampled low on at least two consecutive edges (B at A+2 or
-later). After a single low sample the port hold drops for one cycle
-between the entry register and the unit reset registers, so the input
-ready outputs rise for that cycle and a transfer in it is lost.
+``rst_n`` low, and edge B the first that samples it high again. A single
+low sample (B at A+1) is a complete reset.
 
 ======================  =====================================================
 edge                    ports

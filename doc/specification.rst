@@ -536,8 +536,9 @@ B+4      first transfer can complete, first register request
          can be sampled
 =======  =====================================================
 
-The interface specification gives the shortest reset, two edges that
-sample ``rst_n`` low. Transfers that complete at edge A or A+1 are discarded. They give no
+The port hold is the OR of the entry register, the first tree level and
+one unit copy, so even a single low sample of ``rst_n`` holds every port
+until the units have been reset. Transfers that complete at edge A or A+1 are discarded. They give no
 result, and a map group taken then does not count. A result still held
 inside the block after edge A+1 is lost. After reset the writer discards
 map groups until one carries the first-group bit. Unit control registers

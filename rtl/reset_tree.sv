@@ -29,7 +29,8 @@ module reset_tree #(
   end
 
   assign rst_port = rst_entry;
-  assign port_hold = rst_entry | rst_unit[0];
+  // rst_l1 bridges the gap between entry and unit copies after a single low sample
+  assign port_hold = rst_entry | rst_l1 | rst_unit[0];
   assign gate_force = rst_l1 | rst_unit[0];
 
 endmodule
