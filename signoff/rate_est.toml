@@ -30,3 +30,13 @@ reason = "scan flops replace the plain flops after global placement and the chai
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/bank_late_request.patch"
+command = "bash sim/run_bank_latency.sh"
+says = "BANK LATENCY FAIL"
+
+[[fault]]
+patch = "tests/faults/skid_ready_no_reset.patch"
+command = "bash sim/run_reset_x.sh"
+says = "RESET X FAIL"
