@@ -1221,14 +1221,29 @@ module rate_est_tb;
     reg_req = 1'b0;
     reg_write = 1'b0;
     if (skip_block) map_skip_block = 1;
+    if (low_cycles == 1) begin
+      rst_n = 1'b1;
+      reset_b = edge_count;
+    end
 
-    // a read raised inside reset must wait for B+4
-    wait_edge(reset_a + 3);
-    reg_req = 1'b1;
-    reg_addr = 12'h000;
-    wait_edge(reset_a + low_cycles);
-    rst_n = 1'b1;
-    reset_b = edge_count;
+    // a read raised inside reset, or just after a short one, must wait for B+4
+    if (low_cycles >= 3) begin
+      wait_edge(reset_a + 3);
+      reg_req = 1'b1;
+      reg_addr = 12'h000;
+      wait_edge(reset_a + low_cycles);
+      rst_n = 1'b1;
+      reset_b = edge_count;
+    end else begin
+      if (low_cycles > 1) begin
+        wait_edge(reset_a + low_cycles);
+        rst_n = 1'b1;
+        reset_b = edge_count;
+      end
+      wait_edge(reset_a + 3);
+      reg_req = 1'b1;
+      reg_addr = 12'h000;
+    end
     do begin
       @(negedge clk);
       if (edge_count > reset_b + 4 + REG_TIMEOUT) fail("no reg_ack for the read held from inside reset");
@@ -1261,7 +1276,8 @@ module rate_est_tb;
     pal_repeat = pal_count > 0;
     bv_repeat = bv_count > 0;
     start_streams();
-    for (int r = 0; r < 2; r++) begin
+    // a long reset, a two-sample reset and a single-sample reset
+    for (int r = 0; r < 3; r++) begin
       // wait until the sender is inside a block that follows at least one finished block
       target = 0;
       while (target == 0) begin
@@ -1269,7 +1285,7 @@ module rate_est_tb;
         if (model_open && model_groups >= (model_total + 1) / 2 && map_results >= r + 1) target = 1;
         if (map_ptr >= map_count) fail("reset case ends before the sender is inside a block");
       end
-      mid_reset(r == 0 ? 6 : 2, r == 1);
+      mid_reset(r == 0 ? 6 : (r == 1 ? 2 : 1), r == 1);
     end
     pal_repeat = 0;
     bv_repeat = 0;
