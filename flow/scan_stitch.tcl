@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set columns_per_band 8
+
+# scan flops by place
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch: only $flop_count scan flops"
+}
+
+# chains: equal bands by x from west to east, each band a serpentine of columns that starts and ends at its north end
+set flops [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set band [lrange $flops $first $last]
+  set size [llength $band]
+  set order {}
+  for {set column 0} {$column < $columns_per_band} {incr column} {
+    set members [lrange $band [expr {$column * $size / $columns_per_band}] [expr {($column + 1) * $size / $columns_per_band - 1}]]
+    if {$column % 2 == 0} {
+      set members [lsort -integer -decreasing -index 2 $members]
+    } else {
+      set members [lsort -integer -index 2 $members]
+    }
+    foreach entry $members {
+      lappend order [lindex $entry 0]
+    }
+  }
+
+  # the reset tree's registers never end a chain, so that no reset register also drives scan_out
+  set end [expr {[llength $order] - 1}]
+  while {[string match u_reset.* [[lindex $order $end] getName]]} {
+    incr end -1
+  }
+  set tail [lindex $order $end]
+  set order [lreplace $order $end $end]
+  lappend order $tail
+  lappend chains $order
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# tie cells that only a scan pin or a scan output buffer loads
+proc drop_tie {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  set ties {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# stitch
+set report [open build/rate_est/5_scan_chains.rpt w]
+puts $report "chain flops first last"
+set old_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  set previous [$block findNet "scan_in\[$chain\]"]
+  if {$previous eq "NULL"} {
+    error "scan_stitch: no net on scan_in\[$chain\]"
+  }
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      dict set old_nets [$net getName] $net
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $inst]
+  }
+
+  # scan_out keeps its port buffer, whose input loses the tie cell
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    drop_tie $net
+    $input connect $previous
+  } elseif {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    $bterm disconnect
+    odb::dbNet_destroy $port_net
+    $bterm connect $previous
+  } else {
+    error "scan_stitch: scan_out\[$chain\] is driven by neither a buffer nor a tie cell"
+  }
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+close $report
+
+foreach name [dict keys $old_nets] {
+  drop_tie [$block findNet $name]
+}
+
+set sizes {}
+foreach order $chains {
+  lappend sizes [llength $order]
+}
+puts "scan_stitch: $flop_count flops in $chain_count chains of [join $sizes { }]"
