@@ -37,19 +37,22 @@ foreach inst [$block getInsts] {
 }
 set utilization 0.52
 set aspect 1.5
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-
-set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
-
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+
+# the aspect holds on the die, which is the outline; the core width solves
+# width x (aspect x (width + 2 margin_x) - 2 margin_y) = area / utilization
+set linear [expr {2 * $aspect * $margin_x - 2 * $margin_y}]
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $needed)) / (2 * $aspect)}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$aspect * $die_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $margin_x}]
-set die_height [expr {$core_y1 + $margin_y}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
