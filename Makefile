@@ -24,7 +24,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan
+.PHONY: synth floorplan pdn place check-floorplan cts route final signoff
 
 synth:
 	$(call stage,1_synth,$(SOURCES) flow/synth.tcl,$(BUILD)/1_synth.v,TMPDIR=/tmp yosys -c flow/synth.tcl)
@@ -40,3 +40,38 @@ place: pdn
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
+
+cts: place
+	$(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call stage,6_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
+
+# every check runs even when an earlier one fails, and the target fails if any did
+signoff: final
+	@failed=0; \
+	signoff run signoff/rate_est.toml -j $(NUM_THREADS) || failed=1; \
+	bash sim/run_bank_latency.sh || failed=1; \
+	bash sim/run_reset_x.sh || failed=1; \
+	bash sim/run_scan_shift.sh || failed=1; \
+	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
+	exit $$failed
+
+# continuous integration: model tests, the bench with coverage, mutants and planted faults,
+# the flow through placement, early sign-off of the placed database and the floorplan check
+.PHONY: ci model cases
+ci:
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) --out build/signoff/ci_function
+	$(MAKE) place
+	signoff run signoff/rate_est.toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
+	$(OPENROAD) flow/check_floorplan.tcl
+
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+cases:
+	python3 model/gen_cases.py

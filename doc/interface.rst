@@ -232,7 +232,7 @@ walker idle and a credit of each pool free.
 channel    result valid from edge      earliest result transfer
 =========  ==========================  ===========================
 palette    T+6                         T+7
-vector     T+5                         T+6
+vector     T+6                         T+7
 map        L+N+28                      L+N+29
 =========  ==========================  ===========================
 
@@ -427,8 +427,8 @@ follows.
        table, because a write is placed only between two costings.
    * - Vector cost write while vectors are costed
      - Every vector set transferred at the ``bv`` port at or after edge
-       t sees the new value. Without back-pressure on ``res_bv`` every set
-       transferred before edge t sees the old value. Under back-pressure
+       t - 1 sees the new value. Without back-pressure on ``res_bv`` every
+       set transferred before edge t - 1 sees the old value. Under back-pressure
        such a set may see either value, and no set whose result was
        transferred before edge t sees the new one.
    * - ``TABLE_LO`` write, then a read of the same word

@@ -398,12 +398,16 @@ stage  color cost
 =====  ===============================================================
 stage  vector cost
 =====  ===============================================================
-1      differences to both references, range checks
-2      nearer reference, sign and z of each component
+0      input register beside the unit
+1      differences to both references, range checks, offset bits and
+       SAD1 - SAD0 in carry-save form
+2      nearer reference, reference 0 on a tie
 3      cost register lookup
 4      totals, result register
 =====  ===============================================================
 
+Stage 0 holds the set beside the unit, because the port register sits in
+the strip at the west edge and stage 1 is the deepest logic of the unit.
 The vector cost registers are read in stage 3, so a set is costed with the
 register values in force at the edge that loads its stage-3 register.
 

@@ -121,7 +121,12 @@ module vector_cost (
   assign vc_rd_data = (vc_rd_index < 5'd19) ? cost_word[vc_rd_index] : '0;
 
   // control
-  logic       s1_valid;
+  logic         s0_valid;
+  logic [7:0]   s0_id;
+  logic [3:0]   s0_mask;
+  logic [127:0] s0_vector;
+  logic [63:0]  s0_ref;
+  logic         s1_valid;
   logic [7:0] s1_id;
   logic [3:0] s1_mask;
   logic       s2_valid;
@@ -133,10 +138,10 @@ module vector_cost (
 
   // each stage has its own copy of the output valid, which splits the stall enable by stage. Keep stops
   // synthesis from merging the copies.
-  logic [4:1] held;
-  logic [4:1] advance;
+  logic [4:0] held;
+  logic [4:0] advance;
 
-  for (genvar k = 1; k <= 4; k++) begin : g_advance
+  for (genvar k = 0; k <= 4; k++) begin : g_advance
     logic copy;
 
     (* keep *) always_ff @(posedge clk) begin
@@ -152,13 +157,21 @@ module vector_cost (
   end
 
   assign out_valid = held[4];
-  assign in_ready = advance[1];
+  assign in_ready = advance[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+    end else if (advance[0]) begin
+      s0_valid <= in_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end else if (advance[1]) begin
-      s1_valid <= in_valid;
+      s1_valid <= s0_valid;
     end
   end
 
@@ -178,10 +191,17 @@ module vector_cost (
     end
   end
 
+  // input register beside the unit, since the port register sits in the strip at the west edge
   always_ff @(posedge clk) begin
+    if (advance[0]) begin
+      s0_id <= in_id;
+      s0_mask <= in_mask;
+      s0_vector <= in_vector;
+      s0_ref <= in_ref;
+    end
     if (advance[1]) begin
-      s1_id <= in_id;
-      s1_mask <= in_mask;
+      s1_id <= s0_id;
+      s1_mask <= s0_mask;
     end
     if (advance[2]) begin
       s2_id <= s1_id;
@@ -196,13 +216,13 @@ module vector_cost (
     end
   end
 
-  assign busy = s1_valid | s2_valid | s3_valid | out_valid;
+  assign busy = s0_valid | s1_valid | s2_valid | s3_valid | out_valid;
 
   // a vector, reference or difference component of magnitude 2^14 or more makes the pair out of range
   logic [1:0] ref_far;
 
   for (genvar r = 0; r < 2; r++) begin : g_ref_far
-    assign ref_far[r] = out_of_range(17'(signed'(in_ref[32*r +: 16]))) | out_of_range(17'(signed'(in_ref[32*r+16 +: 16])));
+    assign ref_far[r] = out_of_range(17'(signed'(s0_ref[32*r +: 16]))) | out_of_range(17'(signed'(s0_ref[32*r+16 +: 16])));
   end
 
   // one pipeline per vector, component 0 is the row
@@ -234,11 +254,11 @@ module vector_cost (
     logic [1:0][1:0]       s1_zero;
 
     for (genvar k = 0; k < 2; k++) begin : g_component
-      assign component[k] = 17'(signed'(in_vector[32*v+16-16*k +: 16]));
+      assign component[k] = 17'(signed'(s0_vector[32*v+16-16*k +: 16]));
 
       for (genvar r = 0; r < 2; r++) begin : g_reference
-        assign difference[r][k] = component[k] - 17'(signed'(in_ref[32*r+16-16*k +: 16]));
-        assign zero[r][k] = in_vector[32*v+16-16*k +: 16] == in_ref[32*r+16-16*k +: 16];
+        assign difference[r][k] = component[k] - 17'(signed'(s0_ref[32*r+16-16*k +: 16]));
+        assign zero[r][k] = s0_vector[32*v+16-16*k +: 16] == s0_ref[32*r+16-16*k +: 16];
         // reference 0 enters inverted, as its sum is subtracted
         assign folded[r][k] = 19'(difference[r][k] ^ {17{difference[r][k][16]}}) ^ {19{r == 0}};
 

@@ -26,7 +26,7 @@ module rate_est_tb;
 
   // result latencies with the units idle and every ready high, from the input transfer (map: last group plus walk)
   localparam int COLOR_LATENCY = 7;
-  localparam int VECTOR_LATENCY = 6;
+  localparam int VECTOR_LATENCY = 7;
   localparam int MAP_LATENCY = 29;
 
   // register port, reg_ack high in the cycle after edge t plus these, t being the first sample of the request
@@ -801,16 +801,16 @@ module rate_est_tb;
       end
     end
 
-    // res_bv is never held off here, so a set transferred before t sees the old value
+    // res_bv is never held off here, so a set transferred before t - 1 sees the old value
     foreach (bv_records[i]) begin
       record = bv_records[i];
-      old_set = bv_window_open == NEVER || record.accepted < bv_window_open;
-      new_set = bv_window_close != NEVER && record.accepted >= bv_window_close;
+      old_set = bv_window_open == NEVER || record.accepted < bv_window_open - 1;
+      new_set = bv_window_close != NEVER && record.accepted >= bv_window_close - 1;
       if (old_set && record.value !== bv_exp[record.line])
-        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d before the first vector-cost write: got %s, expected %s",
+        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d before t - 1 of the first vector-cost write: got %s, expected %s",
                        record.line, record.accepted, bv_text(record.value), bv_text(bv_exp[record.line])));
       if (new_set && record.value !== bv_exp2[record.line])
-        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d after the last vector-cost write: got %s, expected %s",
+        fail($sformatf("res_bv mismatch for vector line %0d, transferred at edge %0d at or after t - 1 of the last vector-cost write: got %s, expected %s",
                        record.line, record.accepted, bv_text(record.value), bv_text(bv_exp2[record.line])));
       if (!old_set && !new_set) begin
         if (record.value[107:100] !== bv_exp[record.line][107:100])
