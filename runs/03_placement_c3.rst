@@ -28,3 +28,11 @@ Not checked in this run: the clock tree (ideal clock), hold at the fast
 corner, and the die aspect. The die is 150.12 x 224.10 um, a ratio of
 1.493, because the flow made the core 1.5 times as tall as wide and added
 the 1.08 um margin on each side. The outline target applies to the die.
+
+A trial global route of this placement, run outside the flow, found no
+overflow on M2 to M7 (19.7% of the capacity used, M3 the fullest at
+41.7%). Timing with its parasitics fell to -19.6 ps WNS and -102 ps TNS,
+every failing path again in the first vector stage. That stage's input
+now has a register beside the unit (stage 0), which moves the vector
+result one cycle later and takes the strip-to-unit wire out of the deep
+logic.

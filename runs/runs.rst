@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup and hold
+slack are at SS with 5% OCV and the specification's uncertainties. Cell
+area is the standard-cell area of the database (macros aside). Records of
+each run are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - C
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01 first synthesis
+     - b6d6821
+     - 4, 3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,457 (C = 4), 10,379 (C = 3)
+   * - 02 placement
+     - b6d6821
+     - 4
+     - placement
+     - +16.7
+     - 0
+     - +14.3, ideal clock
+     - not routed
+     - not routed
+     - not recorded
+   * - 03 placement
+     - 254d8fa
+     - 3
+     - placement
+     - +7.1 (-19.6 with a trial global route)
+     - 0 (-102 with a trial global route)
+     - +1.1, ideal clock
+     - 0 in the trial global route
+     - not routed
+     - 10,379 at synthesis, 54.4% placed utilization

@@ -1,0 +1,64 @@
+# Donousa-RateEst
+
+Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 74,030 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
+
+![placed block](runs/rate_est_place.png)
+
+The design is **not signed off**. The figures below come from the runs named in the last column, at the commit given under Status.
+
+| target (the specification's) | limit | measured | run |
+|---|---|---|---|
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +7.1 ps WNS at placement, ideal clock | runs/03_placement_c3.rst |
+| hold at FF | 8 ps uncertainty | not yet measured on a routed database | |
+| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | `signoff run --only bench`, run workload |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | `sim/run_bank_latency.sh` |
+| logic cells (buffers and ties aside) | about 50,000 | 74,030 at C = 3 (89,326 at C = 4) | runs/01_first_synthesis.rst |
+| SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
+| outline | 1.5 times as tall as wide, west edge long | 149.796 x 224.694 um die, set by the floorplan script | runs/03_placement_c3.rst |
+| starting utilization | 52% | 52.0% (54.4% placed, with scan flops and repair) | runs/03_placement_c3.rst |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/03_placement_c3.rst |
+| signal layers | M1 to M7, M8 and M9 for power | set in the flow | |
+| SLVT share | at most 35% of cells | 0% at placement | runs/03_placement_c3.rst |
+| scan | 8 chains, 100 MHz shift | not yet stitched in a placed run | |
+| static IR drop | 3% per rail | not yet run | |
+| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | `signoff run --only coverage,mutants` |
+
+## Status
+
+Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access and four-state reset simulations, constraints for `func` and `shift`, and the flow through placement with timing met at 889 ps.
+
+Open:
+- Clock tree, routing, GDS and the full sign-off run.
+- Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,030; the first synthesis record gives the breakdown.
+- One mutant survives: `u_counter.busy` stuck at 1 in the walk clock gate's enable. It only keeps the gate open and changes no output, and the tool's proof did not settle it.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make place` | synthesis, floorplan, power grid and placement; a stage runs again only when the content of its inputs changed |
+| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
+| `make cases` | regenerates tests/cases/ from the reference model |
+| `bash sim/run_bank_latency.sh`, `bash sim/run_reset_x.sh` | bank access and four-state reset simulations |
+
+Build results go to build/, which may be a link to a larger disk. Runs of OpenROAD use `NUM_THREADS` (8 by default) and repeat exactly at a fixed count.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off. Only its verdict SIGNOFF PASS counts as signed off. The flow uses Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench, SRAM and clock-gate simulation models |
+| model/ | reference model, case generator and model tests |
+| tests/cases/ | generated test inputs and expected results; tests/faults/ planted faults for the own simulations |
+| sim/ | own simulations (bank access, four-state reset) |
+| constraints/ | SDC for the modes `func` and `shift` |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the pin-order file |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, design review record |
+| runs/ | run records and the layout picture |
