@@ -36,3 +36,8 @@ every failing path again in the first vector stage. That stage's input
 now has a register beside the unit (stage 0), which moves the vector
 result one cycle later and takes the strip-to-unit wire out of the deep
 logic.
+
+The floorplan check (``flow/check_floorplan.tcl``) passed all 93 of its
+checks on this database. Run against a scratch pin-order file with
+``bv_id`` and ``bv_mask`` swapped, it exited 1 on the west pin order, which
+shows that it can fail.
