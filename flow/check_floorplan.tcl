@@ -240,19 +240,77 @@ foreach inst [$block getInsts] {
   }
 }
 judge [expr {$scan_flops > 0}] "$scan_flops scan flops"
-set outputs 0
-foreach bit {0 1 2 3 4 5 6 7} {
-  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr outputs
+
+# the next SI pin or scan output behind a net, through buffers and inverters only
+proc scan_successor {net} {
+  set frontier [list $net]
+  set found {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
     }
+    set frontier $next
   }
+  return $found
 }
-if {$tied == $scan_flops && $outputs == 0} {
-  puts "not checked: scan chain count, since the chains are not stitched yet"
+
+if {$tied == $scan_flops} {
+  puts "not checked: scan chains, since they are not stitched yet"
 } else {
-  judge [expr {$tied == 0 && $outputs == 8}] "scan chains stitched to the 8 scan outputs ($tied flops still tied)"
+  set lengths {}
+  set stitched 0
+  set misses 0
+  foreach bit {0 1 2 3 4 5 6 7} {
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+      set found [scan_successor $net]
+      if {[llength $found] != 1} {
+        puts "  chain $bit: [llength $found] successors after $length flops"
+        break
+      }
+      lassign [lindex $found 0] kind target
+      if {$kind eq "port"} {
+        set end $target
+        break
+      }
+      incr length
+      set net [[$target findITerm QN] getNet]
+    }
+    if {$end ne "scan_out\[$bit\]"} {
+      puts "  chain $bit ends at [expr {$end eq "" ? "no scan output" : $end}]"
+      incr misses
+    }
+    lappend lengths $length
+    incr stitched $length
+  }
+  judge [expr {$misses == 0}] "8 chains, each from scan_in\[i\] to scan_out\[i\] ($misses misses)"
+  judge [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains"
+  set mean [expr {double($stitched) / 8}]
+  set spread [expr {$mean > 0 ? 100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean : 100.0}]
+  judge [expr {$spread <= 1.0}] [format "chain lengths %s balanced within %.2f%% (1%%)" [join $lengths " "] $spread]
 }
 
 if {$failures > 0} {
