@@ -1,0 +1,100 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/rate_est
+set_thread_count $::env(NUM_THREADS)
+
+read_db $build/5_cts.odb
+
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# scan_en selects both mux inputs and stays untimed, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+set start [clock seconds]
+
+# global route on M2 to M7, with the platform's adjustment
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# without -allow_congestion an overflow stops the run here, with its report
+global_route -congestion_iterations 100 -congestion_report_file $build/6_congestion.rpt -verbose
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+set report $build/6_groute.rpt
+report_tns -max > $report
+report_wns -max >> $report
+report_tns -min >> $report
+report_wns -min >> $report
+
+# repair at global route, with the routes of changed nets redone incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 15
+set_dont_use {HB*xp67_ASAP7_75t_L}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
+puts "repair at global route: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+report_tns -max >> $report
+report_wns -max >> $report
+report_tns -min >> $report
+report_wns -min >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+
+# the ASAP7 technology LEF holds no antenna rules, so there is nothing to repair and the check only confirms it
+check_antennas
+
+# detailed route
+detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+# every row filled, after routing since the fillers carry only the rails
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# timing on extracted parasitics, written after the database since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+set report $build/6_final.rpt
+report_tns -max > $report
+report_wns -max >> $report
+report_tns -min >> $report
+report_wns -min >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+tee -file $report -append -quiet {report_design_area}
+tee -file $report -append -quiet {report_cell_usage}
+source flow/report_clock.tcl
+report_clock_tree $build/6_final_clock.rpt
