@@ -49,3 +49,13 @@ each run are beside this table.
      - 0 in the trial global route
      - not routed
      - 10,379 at synthesis, 54.4% placed utilization
+   * - 04 placement
+     - f3eb054
+     - 3
+     - placement
+     - +27.3
+     - 0
+     - +16.2, ideal clock
+     - not routed
+     - not routed
+     - 10,503 at synthesis, 54.4% placed utilization

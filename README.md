@@ -1,24 +1,24 @@
 # Donousa-RateEst
 
-Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 74,030 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
+Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 74,731 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
 
 ![placed block](runs/rate_est_place.png)
 
-The design is **not signed off**. The figures below come from the runs named in the last column, at the commit given under Status.
+The design is **not signed off**. The figures below come from the runs named in the last column; each run record names its commit.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +7.1 ps WNS at placement, ideal clock | runs/03_placement_c3.rst |
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +27.3 ps WNS at placement, ideal clock | runs/04_placement_vector_stage.rst |
 | hold at FF | 8 ps uncertainty | not yet measured on a routed database | |
 | sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | `signoff run --only bench`, run workload |
 | bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | `sim/run_bank_latency.sh` |
-| logic cells (buffers and ties aside) | about 50,000 | 74,030 at C = 3 (89,326 at C = 4) | runs/01_first_synthesis.rst |
+| logic cells (buffers and ties aside) | about 50,000 | 74,731 at C = 3 (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/04_placement_vector_stage.rst, runs/01_first_synthesis.rst |
 | SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
-| outline | 1.5 times as tall as wide, west edge long | 149.796 x 224.694 um die, set by the floorplan script | runs/03_placement_c3.rst |
-| starting utilization | 52% | 52.0% (54.4% placed, with scan flops and repair) | runs/03_placement_c3.rst |
-| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/03_placement_c3.rst |
+| outline | 1.5 times as tall as wide, west edge long | 150.336 x 225.504 um die (1.500) | runs/04_placement_vector_stage.rst |
+| starting utilization | 52% | 52.0% (54.4% placed, with scan flops and repair) | runs/04_placement_vector_stage.rst |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/04_placement_vector_stage.rst |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow | |
-| SLVT share | at most 35% of cells | 0% at placement | runs/03_placement_c3.rst |
+| SLVT share | at most 35% of cells | 0% at placement | runs/04_placement_vector_stage.rst |
 | scan | 8 chains, 100 MHz shift | not yet stitched in a placed run | |
 | static IR drop | 3% per rail | not yet run | |
 | RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | `signoff run --only coverage,mutants` |
@@ -29,7 +29,7 @@ Closed: specification, interface and design review record (doc/), reference mode
 
 Open:
 - Clock tree, routing, GDS and the full sign-off run.
-- Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,030; the first synthesis record gives the breakdown.
+- Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,731 (74,030 at the first synthesis at C = 3, before the vector input register); the first synthesis record gives the breakdown.
 - One mutant survives: `u_counter.busy` stuck at 1 in the walk clock gate's enable. It only keeps the gate open and changes no output, and the tool's proof did not settle it.
 
 ## Use
