@@ -616,13 +616,18 @@ C        M (um2)    A estimate (um2)     core (um)
 5        7,424      7,210                137 x 205
 =======  =========  ===================  =================
 
-=======================  =============  ==============
+=======================  =============  =====================
 figure (C = 3)           estimate       measured
-=======================  =============  ==============
-logic cells              45,000         from the first synthesis run, see runs/
-cell area (um2)          5,790          from the first synthesis run, see runs/
-core (um)                127 x 190      from the first synthesis run, see runs/
-=======================  =============  ==============
+=======================  =============  =====================
+logic cells              45,000         74,731
+cell area (um2)          5,790          10,503
+core (um)                127 x 190      148.176 x 223.290
+die (um)                                150.336 x 225.504
+=======================  =============  =====================
+
+The measured column is the synthesis and floorplan of run 04 in runs/,
+with the vector input register. The first synthesis at C = 3 gave 74,030
+logic cells and 10,379 um2.
 
 Regions
 -------
