@@ -20,7 +20,7 @@ proc microns {value} {
 proc area_of {insts} {
   set area 0.0
   foreach inst $insts {
-    if {[string match *WELLTAP* [[$inst getMaster] getType]]} {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     set box [$inst getBBox]
@@ -124,7 +124,7 @@ set strip_area [expr {($strip_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set strip_cells 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {![[$inst getMaster] isBlock] && [microns [$box xMax]] <= $strip_x1} {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_SPACER" && [microns [$box xMax]] <= $strip_x1} {
     set strip_cells [expr {$strip_cells + [microns [$box getDX]] * [microns [$box getDY]]}]
   }
 }

@@ -70,9 +70,10 @@ check_antennas
 # detailed route
 detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
+write_db $build/6_droute.odb
 
-# every row filled, after routing since the fillers carry only the rails
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# every row filled, after routing since the fillers carry only the rails; SLVT cells need fillers of their own implant
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
