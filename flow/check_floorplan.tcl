@@ -52,8 +52,8 @@ set utilization [expr {100.0 * [area_of [$block getInsts]] / $core_area}]
 puts [format "placed utilization %.2f%%" $utilization]
 
 # outline
-set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
-judge [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.4f (1.5, west edge the long one)" $aspect]
+set aspect [expr {double([$die yMax] - [$die yMin]) / ([$die xMax] - [$die xMin])}]
+judge [expr {abs($aspect - 1.5) <= 1e-4}] [format "die aspect %.5f (1.5, west edge the long one)" $aspect]
 judge [expr {[$die xMin] == 0 && [$die yMin] == 0}] "die origin at 0 0"
 
 # macros by name: banks in two rows from the strip east, tables on the east edge
