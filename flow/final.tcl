@@ -14,8 +14,13 @@ exec klayout -zz -r flow/stream_gds.py -rd tech=$platform/KLayout/asap7.lyt -rd 
   -rd def=$build/6_final.def -rd cells=[join $cells ,] -rd top=rate_est -rd empty=fakeram7_.* \
   -rd out=$build/6_final.gds >@ stdout 2>@ stderr
 
-# layout picture
+# layout picture, without the fillers, which would hide the cells; the database is not written again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+  }
+}
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $build/6_final.png
-exec convert $build/6_final.png -colors 48 runs/rate_est_routed.png
+exec convert $build/6_final.png -resize 600x -colors 48 runs/rate_est_routed.png
