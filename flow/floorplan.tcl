@@ -99,10 +99,14 @@ foreach inst [$block getInsts] {
 set table_height 21.6
 set table_width 16.72
 set table_x [expr {$core_x1 - ceil($table_width / $site_width) * $site_width}]
-set stack_top [expr {($core_y0 + $core_y1 + [llength $tables] * $table_height) / 2}]
+
+# abutted tables left the read-data wire of one table's lowest pin too close to the table below
+# (M4 spacing at detailed route), so the stack keeps four rows between tables
+set table_pitch [expr {$table_height + 4 * $row_height}]
+set stack_top [expr {($core_y0 + $core_y1 + [llength $tables] * $table_pitch) / 2}]
 foreach entry [lsort -integer -index 0 $tables] {
   lassign $entry table inst
-  set y [expr {$stack_top - ($table + 1) * $table_height}]
+  set y [expr {$stack_top - ($table + 1) * $table_pitch}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $table_x $y] -orientation R0
 }
