@@ -25,17 +25,17 @@ source flow/scan_stitch.tcl
 
 read_sdc constraints/func.sdc
 
-# the flow lets scan_en select both mux inputs, so that hold repair also sees the shift paths into SI,
-# while the enable itself stays untimed at speed as in functional mode
+# the flow lets scan_en select both mux inputs, so that hold repair also sees the shift paths into SI;
+# the enable keeps only its hold check, since shift mode times it at 100 MHz
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set start [clock seconds]
 
 # chain wires and the scan_out buffers after stitching
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 puts "scan repair: [expr {[clock seconds] - $start}] s"
 
 # SRAM clock pins leave the net before the tree, so that the builder puts them on no macro tree of their own
@@ -83,7 +83,7 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew
 

@@ -21,9 +21,9 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# scan_en selects both mux inputs and stays untimed, as in the clock tree stage
+# scan_en selects both mux inputs and keeps only its hold check, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set start [clock seconds]
@@ -45,7 +45,7 @@ report_wns -min >> $report
 
 # repair at global route, with the routes of changed nets redone incrementally
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 15
