@@ -139,5 +139,51 @@ layer options (DRT-0509), and the layers now come from
 ``set_routing_layers`` alone. The ASAP7 technology LEF has no antenna
 rules, and ``check_antennas`` found 0 nets.
 
-Not checked in this record: detailed route, the GDS and sign-off, which
-come from the rebuilt design.
+Detailed route and sign-off
+---------------------------
+
+Detailed route took 32 minutes and stopped with two M4 spacing markers,
+both on the lowest read-data pin (``rdata[0]``) of a cost table, against
+the obstruction of the table stacked directly below it::
+
+   violation type: Metal Spacing
+	srcs: inst:u_cost.g_table\[2\].u_table.u_macro net:u_cost.g_table\[1\].u_table.rdata\[0\]
+	bbox = (132.3000, 101.2800) - (132.3240, 101.3280) on Layer M4
+
+The cost tables abut in their stack, so a gap between them is needed in
+the floorplan. The first fill stopped on the SLVT cells (DPL-0050, no
+fillers for SLVTN), and the SLVT fillers are now placed with the LVT
+ones.
+
+Extracted timing in the flow gave +17.5 ps setup and -12.2 ps hold (one
+endpoint, ``scan_in[2]`` into its chain's first SI). Sign-off ran on
+these files with the RTL of commit 502f13d, one vector stage newer than
+the layout. The results that depend only on the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lvs, equiv, structure, crossings, placement, grid, macros, parasitics
+     - pass
+   * - slack, hold in func
+     - -16.4 ps at SS (``scan_in[2]`` to SI), -6.6 ps at FF (``rst_n`` to the reset entry register, 5 endpoints)
+   * - slack, hold in shift
+     - -57.4 ps at SS, 28 to 52 endpoints, ``scan_en`` to SE near the north pins
+   * - electrical, slew
+     - 50 pins over 320 ps at SS, worst 369 ps in the vector cost unit
+   * - electrical, port buffers
+     - 6 inputs drive logic directly (``bv_valid``, ``reg_req``, ``res_bv_ready``, ``res_map_ready``, ``scan_en`` and one more)
+
+The shift-mode misses follow from the flow's false path on ``scan_en``,
+which hid its hold check from repair. The flow now keeps that check and
+sets only a setup false path, and ``repair_design`` keeps a 20% slew and
+capacitance margin. The port-path hold misses and the unbuffered inputs
+are still open.
+
+The scan shift simulation passed on the final netlist (4,096 bits over the
+8 chains), and the floorplan check traced all 8 chains there. Gate
+simulation and the workload for power and IR drop failed because the
+bench expects the newer vector stage, so they say nothing about this
+layout.
