@@ -59,3 +59,13 @@ each run are beside this table.
      - not routed
      - not routed
      - 10,503 at synthesis, 54.4% placed utilization
+   * - 07 routed
+     - 3f016b8
+     - 3
+     - detailed route, GDS
+     - +31.2 (extracted)
+     - 0
+     - -4.2 at FF (5 endpoints)
+     - 0
+     - 2 (cost-table spacing)
+     - 19,002 (57% of the core)

@@ -2,14 +2,14 @@
 
 Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 74,731 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
 
-![placed block](runs/rate_est_place.png)
+![routed block](runs/rate_est_routed.png)
 
 The design is **not signed off**. The figures below come from the runs named in the last column; each run record names its commit.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +27.3 ps WNS at placement, ideal clock | runs/04_placement_vector_stage.rst |
-| hold at FF | 8 ps uncertainty | not yet measured on a routed database | |
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +31.2 ps WNS after detailed route (flow extraction); sign-off figure below | runs/07_routed_current.rst |
+| hold at FF | 8 ps uncertainty | -4.2 ps WNS, 5 endpoints (SRAM ce/din hold, flow extraction) | runs/07_routed_current.rst |
 | sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | `signoff run --only bench`, run workload |
 | bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | `sim/run_bank_latency.sh` |
 | logic cells (buffers and ties aside) | about 50,000 | 74,731 at C = 3 (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/04_placement_vector_stage.rst, runs/01_first_synthesis.rst |
@@ -19,7 +19,7 @@ The design is **not signed off**. The figures below come from the runs named in 
 | west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/04_placement_vector_stage.rst |
 | signal layers | M1 to M7, M8 and M9 for power | set in the flow | |
 | SLVT share | at most 35% of cells | 0% at placement | runs/04_placement_vector_stage.rst |
-| scan | 8 chains, 100 MHz shift | not yet stitched in a placed run | |
+| scan | 8 chains, 100 MHz shift | 8 chains of 1,623 flops | runs/07_routed_current.rst |
 | static IR drop | 3% per rail | not yet run | |
 | RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | `signoff run --only coverage,mutants` |
 
