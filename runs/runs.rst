@@ -69,3 +69,13 @@ each run are beside this table.
      - 0
      - 2 (cost-table spacing)
      - 19,002 (57% of the core)
+   * - 08 sign-off of run 07
+     - 3f016b8
+     - 3
+     - sign-off in four parts
+     - +31.2
+     - 0
+     - -7.3 (func SS), -31.1 (shift SS)
+     - 0
+     - 2 router markers, KLayout DRC passes
+     - 12,118 (57.4%)

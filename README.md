@@ -8,8 +8,8 @@ The design is **not signed off**. The figures below come from the runs named in 
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +31.2 ps WNS after detailed route (flow extraction); sign-off figure below | runs/07_routed_current.rst |
-| hold at FF | 8 ps uncertainty | -4.2 ps WNS, 5 endpoints (SRAM ce/din hold, flow extraction) | runs/07_routed_current.rst |
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +31.2 ps WNS at sign-off, both modes met at every corner | runs/08_signoff_routed.rst |
+| hold at FF and SS | 8 ps uncertainty | -4.2 ps at FF (10 endpoints), -7.3 ps at SS in func; -31 ps in shift | runs/08_signoff_routed.rst |
 | sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | `signoff run --only bench`, run workload |
 | bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | `sim/run_bank_latency.sh` |
 | logic cells (buffers and ties aside) | about 50,000 | 74,731 at C = 3 (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/04_placement_vector_stage.rst, runs/01_first_synthesis.rst |
@@ -17,20 +17,21 @@ The design is **not signed off**. The figures below come from the runs named in 
 | outline | 1.5 times as tall as wide, west edge long | 150.336 x 225.504 um die (1.500) | runs/04_placement_vector_stage.rst |
 | starting utilization | 52% | 52.0% (54.4% placed, with scan flops and repair) | runs/04_placement_vector_stage.rst |
 | west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/04_placement_vector_stage.rst |
-| signal layers | M1 to M7, M8 and M9 for power | set in the flow | |
-| SLVT share | at most 35% of cells | 0% at placement | runs/04_placement_vector_stage.rst |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M1 0, M7 2,741 um) | runs/08_signoff_routed.rst |
+| SLVT share | at most 35% of cells | 0% at placement, about 0.2% after repair | runs/04_placement_vector_stage.rst, runs/05_clock_tree_route.rst |
 | scan | 8 chains, 100 MHz shift | 8 chains of 1,623 flops | runs/07_routed_current.rst |
-| static IR drop | 3% per rail | not yet run | |
+| static IR drop | 3% per rail | 1.72% (12.0 mV) at 127.9 mW | runs/08_signoff_routed.rst |
 | RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | `signoff run --only coverage,mutants` |
 
 ## Status
 
-Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access and four-state reset simulations, constraints for `func` and `shift`, and the flow through placement with timing met at 889 ps.
+Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, and the flow from synthesis to GDS with scan stitching and a clock tree.
 
-Open:
-- Clock tree, routing, GDS and the full sign-off run.
+Open (each miss stands in signoff/pending with its figure):
+- Sign-off of the routed design (runs/08_signoff_routed.rst) passes placement, macros, grid, power, IR drop, DRC, LVS, gate simulation, equivalence, structure and crossings, and setup in both modes at every corner. It fails hold by 4 to 7 ps in `func` (SRAM enable and `scan_in[2]`) and by 31 ps in `shift`, slew on up to 22 pins, port buffers on 7 inputs, clock-pin slew on 5 pins, two router markers at the stacked cost tables, and the `rtl` comparison (register names, suspected). A hold ECO stage, port buffers and a rebuild with the later flow fixes come next.
 - Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,731 (74,030 at the first synthesis at C = 3, before the vector input register); the first synthesis record gives the breakdown.
 - One mutant survives: `u_counter.busy` stuck at 1 in the walk clock gate's enable. It only keeps the gate open and changes no output, and the tool's proof did not settle it.
+- RTL freeze is not declared yet, so the outline is still computed from synthesis (150.336 x 225.504 um at the current RTL).
 
 ## Use
 
