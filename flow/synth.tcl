@@ -46,6 +46,13 @@ foreach macro {fakeram7_256x32 fakeram7_128x64} {
 read_slang --keep-hierarchy --top rate_est {*}$sources
 hierarchy -check -top rate_est
 
+# unpacked arrays become one register per element before the generic passes, so that a register
+# keeps the RTL's name (element index, then bit) and is not merged into a wider word
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, one module at a time so that every cell keeps its unit's prefix
 synth -top rate_est -noabc
 opt_clean -purge

@@ -46,6 +46,19 @@ module diag_walker #(
   logic [2:0] height_segment_last;
   logic [7:0] row_offset;
   logic [6:0] final_previous;
+
+  // width and height are multiples of four, so the low bits of these four are constants, which stand
+  // in the assigns below and not in registers: width and height end in 00, row_offset (3 - width)
+  // in 11 and final_previous (width + height - 3) in 01
+  logic [4:0] width_groups;
+  logic [4:0] height_groups;
+  logic [5:0] row_offset_groups;
+  logic [4:0] final_previous_groups;
+
+  assign width = {width_groups, 2'b00};
+  assign height = {height_groups, 2'b00};
+  assign row_offset = {row_offset_groups, 2'b11};
+  assign final_previous = {final_previous_groups, 2'b01};
   logic       half;
 
   // new block from the descriptor
@@ -104,11 +117,11 @@ module diag_walker #(
       next_segment_first <= '0;
       next_segment_last <= '0;
       diagonal_final <= 1'b0;
-      width <= start_width;
-      height <= start_height;
+      width_groups <= start_width[6:2];
+      height_groups <= start_height[6:2];
       height_segment_last <= height_code[3:1];
-      row_offset <= 8'd3 - {1'b0, start_width};
-      final_previous <= 7'(start_dimension_sum - 8'd3);
+      row_offset_groups <= 6'((8'd3 - {1'b0, start_width}) >> 2);
+      final_previous_groups <= 5'((start_dimension_sum - 8'd3) >> 2);
       half <= blk_half;
     end else if (active) begin
       if (!segment_end) begin
