@@ -24,7 +24,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan cts route final signoff
+.PHONY: synth floorplan pdn place check-floorplan cts route eco final signoff
 
 synth:
 	$(call stage,1_synth,$(SOURCES) flow/synth.tcl,$(BUILD)/1_synth.v,TMPDIR=/tmp yosys -c flow/synth.tcl)
@@ -42,13 +42,17 @@ check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
 
 cts: place
-	$(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/scan_stitch.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl constraints/func.sdc,$(BUILD)/6_route.odb,$(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call stage,6_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
+# repairs on extracted parasitics of the routed database, routing again only the nets it touched
+eco: route
+	$(call stage,7_eco,$(BUILD)/6_route.odb flow/eco.tcl flow/corners.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
 
 # every check runs even when an earlier one fails, and the target fails if any did
 signoff: final

@@ -56,6 +56,14 @@ set aspect [expr {double([$die yMax] - [$die yMin]) / ([$die xMax] - [$die xMin]
 judge [expr {abs($aspect - 1.5) <= 1e-4}] [format "die aspect %.5f (1.5, west edge the long one)" $aspect]
 judge [expr {[$die xMin] == 0 && [$die yMin] == 0}] "die origin at 0 0"
 
+# the outline that synthesis of the frozen RTL gave, held since RTL freeze (the specification's RTL freeze section)
+set frozen_die {150174 225261}
+set frozen_core {1080 1080 149094 224100}
+judge [expr {[list [$die dx] [$die dy]] eq $frozen_die}] \
+  [format "die %.3f x %.3f um (frozen 150.174 x 225.261)" [microns [$die dx]] [microns [$die dy]]]
+judge [expr {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $frozen_core}] \
+  [format "core %.3f %.3f to %.3f %.3f um (frozen 1.080 1.080 to 149.094 224.100)" $core_x0 $core_y0 $core_x1 $core_y1]
+
 # macros by name: banks in two rows from the strip east, tables on the east edge
 set strip_x1 [expr {$core_x0 + 15.0}]
 set banks {}

@@ -4,22 +4,7 @@ set_thread_count $::env(NUM_THREADS)
 
 read_db $build/4_place.odb
 
-# slow corner for setup, fast corner for hold, LVT and SLVT in both
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
-}
-source $platform/setRC.tcl
-
-# the platform's clock wire estimate is a generic one, and the tree is routed on M5
-set_wire_rc -clock -layer M5
+source flow/corners.tcl
 
 source flow/scan_stitch.tcl
 
@@ -61,10 +46,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
-# each SRAM hangs on the leaf net of the nearest register of its own clock, the bank registers beside it
+# each SRAM gets a leaf buffer of its own: a copy of the buffer that drives the nearest register of its
+# own clock (a bank register beside it), fed from the same parent net and placed at the SRAM's clock pin,
+# so that the SRAM is clocked at the same tree level as its bank registers without loading their leaf
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry sram name
-  lassign [$sram getLocation] x y
+  set pin [[$sram findITerm clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   foreach flop [dict get $register_nets $name] {
     lassign [$flop getLocation] fx fy
@@ -75,8 +65,36 @@ foreach entry $sram_clocks {
     }
   }
   set leaf [[$best findITerm CLK] getNet]
-  [$sram findITerm clk] connect $leaf
-  puts "[$sram getName] clock on [$leaf getName], from [$best getName]"
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "cts: the leaf of [$best getName] is not driven by a clock buffer"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_index"]
+  set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  # one micron outside the macro's pin edge, which faces west or east as the macro is mirrored;
+  # the detailed placer legalizes it
+  set core [$block getCoreArea]
+  set micron [$block getDbUnitsPerMicron]
+  set macro_box [$sram getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set bx [expr {max([$core xMin], [$macro_box xMin] - 2 * $micron)}]
+  } else {
+    set bx [expr {min([$core xMax] - 2 * $micron, [$macro_box xMax] + $micron)}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName] clock from [$buffer getName] on [$parent getName], beside the leaf of [$best getName]"
+  incr sram_index
 }
 
 # port budgets now follow the tree

@@ -29,6 +29,10 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density 0.62
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# a buffer beside every data input, so that a port meets one known load; clk, and scan_en under case
+# analysis, are skipped by buffer_ports (scan_en gets its tree from repair_design, scan_in its buffers at stitching)
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

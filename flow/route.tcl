@@ -4,19 +4,7 @@ set_thread_count $::env(NUM_THREADS)
 
 read_db $build/5_cts.odb
 
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
-}
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -77,16 +65,15 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 global_connect
 check_placement -verbose
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
+write_db $build/6_route.odb
 
-# timing on extracted parasitics, written after the database since extraction drops the router's patches
+# timing on extracted parasitics, for the record; the ECO stage extracts again and repairs what misses
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-set report $build/6_final.rpt
+write_spef $build/6_route.spef
+read_spef -corner slow $build/6_route.spef
+read_spef -corner fast $build/6_route.spef
+set report $build/6_route.rpt
 report_tns -max > $report
 report_wns -max >> $report
 report_tns -min >> $report
@@ -95,7 +82,3 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-tee -file $report -append -quiet {report_design_area}
-tee -file $report -append -quiet {report_cell_usage}
-source flow/report_clock.tcl
-report_clock_tree $build/6_final_clock.rpt

@@ -80,16 +80,38 @@ proc drop_tie {net} {
   }
 }
 
+# a buffer beside the input port, inside the core, drives the chain; the detailed placer legalizes it later
+proc port_buffer {port_net name} {
+  set bterm [lindex [$port_net getBTerms] 0]
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block "${name}_out"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # stitch
 set report [open build/rate_est/5_scan_chains.rpt w]
 puts $report "chain flops first last"
 set old_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
-  set previous [$block findNet "scan_in\[$chain\]"]
-  if {$previous eq "NULL"} {
+  set port_net [$block findNet "scan_in\[$chain\]"]
+  if {$port_net eq "NULL"} {
     error "scan_stitch: no net on scan_in\[$chain\]"
   }
+  set previous [port_buffer $port_net "scan_in_buffer_$chain"]
   foreach inst $order {
     set si [$inst findITerm SI]
     set net [$si getNet]

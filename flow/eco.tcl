@@ -1,0 +1,135 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/rate_est
+set_thread_count $::env(NUM_THREADS)
+
+# ECO on the routed database: timing and slew on extracted parasitics, repaired in place, with only new,
+# resized and moved cells' nets routed again. With nothing to repair the routed database stands as it is.
+read_db $build/6_route.odb
+
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# scan_en selects both mux inputs and keeps only its hold check, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+set start [clock seconds]
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef -corner slow $::build/$name.spef
+  read_spef -corner fast $::build/$name.spef
+}
+
+proc timing_report {report} {
+  report_tns -max > $report
+  report_wns -max >> $report
+  report_tns -min >> $report
+  report_wns -min >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+}
+
+extract 7_eco_before
+timing_report $build/7_eco_before.rpt
+# slacks in the Liberty's time unit, ps
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# every instance's master and place, to find what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# the same margins as before routing, less those the extracted parasitics have now settled
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use {HB*xp67_ASAP7_75t_L}
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net on a changed or moved cell are routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] nx ny
+    set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
+  }
+  if {$moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+
+if {[dict size $nets] > 0} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
+  detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1
+  puts "ECO route: [expr {[clock seconds] - $start}] s"
+} else {
+  global_route -end_incremental
+}
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# timing on parasitics extracted from the final wires
+extract 6_final
+set report $build/6_final.rpt
+timing_report $report
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+tee -file $report -append -quiet {report_design_area}
+tee -file $report -append -quiet {report_cell_usage}
+source flow/report_clock.tcl
+report_clock_tree $build/6_final_clock.rpt
