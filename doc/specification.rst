@@ -788,3 +788,15 @@ Budgets
        limit for the workload figure is 575). Mixed shapes at the later
        of walk end and write end per block. A 4x4 block at 12 table-port
        cycles, plus one per granted table access.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 0c6bfc2, with ``CANDIDATES`` = 3. Synthesis of
+the frozen RTL gives 74,621 logic cells and 19 SRAM macros (run 09), a
+standard-cell area of 10,470.5 um2 and 6,701.4 um2 of macros. The outline
+that it sizes at 52.0% starting utilization is held from here on: die 150.174
+x 225.261 um (1.5 times as tall as wide, west edge the long one), core 1.080
+1.080 to 149.094 224.100 um (148.014 x 223.020 um). The floorplan check fails
+on any other die or core. A later RTL change reopens the freeze and is stated
+here with its new figures.

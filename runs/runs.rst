@@ -79,3 +79,13 @@ each run are beside this table.
      - 0
      - 2 router markers, KLayout DRC passes
      - 12,118 (57.4%)
+   * - 09 current flow
+     - ba21977
+     - 3
+     - detailed route; ECO stage stopped
+     - +9.7 (flow's extraction)
+     - 0
+     - -0.8 (flow's extraction)
+     - 0
+     - 0 router violations; no GDS
+     - 19,007 (58%)
