@@ -24,7 +24,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan cts route eco final signoff
+.PHONY: synth floorplan pdn place check-floorplan cts route eco final views signoff
 
 synth:
 	$(call stage,1_synth,$(SOURCES) flow/synth.tcl,$(BUILD)/1_synth.v,TMPDIR=/tmp yosys -c flow/synth.tcl)
@@ -54,10 +54,17 @@ eco: route
 final: eco
 	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
 
-# every check runs even when an earlier one fails, and the target fails if any did
+# hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS
+views: final
+	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,9_views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/func.sdc,$(BUILD)/views/rate_est_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+
+# every check runs even when an earlier one fails, and the target fails if any did;
+# SIGNOFF_ARGS passes options to the sign-off run, such as --record
 signoff: final
 	@failed=0; \
-	signoff run signoff/rate_est.toml -j $(NUM_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	signoff run signoff/rate_est.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	bash sim/run_bank_latency.sh || failed=1; \
 	bash sim/run_reset_x.sh || failed=1; \
 	bash sim/run_scan_shift.sh || failed=1; \

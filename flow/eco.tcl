@@ -50,6 +50,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# port nets and the cells on them stay as routed: the first run of this stage routed the net of the input
+# port bv_mask[3] again, and detailed route stopped with a segmentation fault after "checkConnectivity
+# break" on that net (the cause inside the router is not known)
+set held {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    lappend held [$iterm getInst]
+  }
+}
+foreach object $held { $object setDoNotTouch 1 }
+puts "ECO: [llength $held] port nets and cells on them held as routed"
+
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -121,6 +136,7 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 global_connect
 check_placement -verbose
 
+foreach object $held { $object setDoNotTouch 0 }
 write_db $build/6_final.odb
 write_def $build/6_final.def
 

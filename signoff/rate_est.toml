@@ -1,9 +1,13 @@
 include = "signoff/rate_est.limits.toml"
 design = "design.json"
 
+# the database judged; -D database=6_route judges the routed one ahead of the ECO
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/rate_est/1_synth.v"
-odb = "build/rate_est/6_final.odb"
+odb = "build/rate_est/$database.odb"
 gds = "build/rate_est/6_final.gds"
 
 [[mode]]
