@@ -70,11 +70,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# the same margins as before routing, less those the extracted parasitics have now settled
+# only what misses on the extracted parasitics is repaired: sign-off read the routed database of the
+# current flow at the same setup slack as this extraction (+16.7 ps) and at 1.7 ps more hold (+4.9 ps)
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 0
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 set_dont_use {HB*xp67_ASAP7_75t_L}
 puts "repair: [expr {[clock seconds] - $start}] s"
 
@@ -97,7 +98,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the wires of every net on a changed or moved cell are routed again
+# nets on changed or moved cells
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,13 +117,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
+# With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
+# violations in its first pass (and once stopped with a segmentation fault). So after any change every
+# signal wire is destroyed and the whole block is routed again on the incremental global routes.
 if {[dict size $nets] > 0} {
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
