@@ -51,6 +51,22 @@ set core_y1 [microns [$core yMax]]
 set utilization [expr {100.0 * [area_of [$block getInsts]] / $core_area}]
 puts [format "placed utilization %.2f%%" $utilization]
 
+# Vt mix
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+judge [expr {$share <= 35.0}] [format "SLVT share %.2f%% of %d cells (at most 35%%)" $share $cells]
+
 # outline
 set aspect [expr {double([$die yMax] - [$die yMin]) / ([$die xMax] - [$die xMin])}]
 judge [expr {abs($aspect - 1.5) <= 1e-4}] [format "die aspect %.5f (1.5, west edge the long one)" $aspect]
