@@ -49,7 +49,7 @@ route: cts
 
 # repairs on extracted parasitics of the routed database, routing again only the nets it touched
 eco: route
-	$(call stage,7_eco,$(BUILD)/6_route.odb flow/eco.tcl flow/corners.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,7_eco,$(BUILD)/6_route.odb $(BUILD)/6_route.spef flow/eco.tcl flow/corners.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)

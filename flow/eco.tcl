@@ -2,8 +2,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/rate_est
 set_thread_count $::env(NUM_THREADS)
 
-# ECO on the routed database: timing and slew on extracted parasitics, repaired in place, with only new,
-# resized and moved cells' nets routed again. With nothing to repair the routed database stands as it is.
+# ECO on the routed database: timing and slew on extracted parasitics, repaired in place, and the block
+# routed again after any change. With nothing to repair the routed database stands as it is.
 read_db $build/6_route.odb
 
 source flow/corners.tcl
@@ -39,7 +39,10 @@ proc timing_report {report} {
   report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 }
 
-extract 7_eco_before
+# the route stage's extraction, since extract_parasitics drops the router's patches from the database it
+# reads (a database written after it had 20,000 Min_Area and 19,000 via enclosure markers at sign-off)
+read_spef -corner slow $build/6_route.spef
+read_spef -corner fast $build/6_route.spef
 timing_report $build/7_eco_before.rpt
 # slacks in the Liberty's time unit, ps
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
