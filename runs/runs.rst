@@ -89,3 +89,13 @@ each run are beside this table.
      - 0
      - 0 router violations; no GDS
      - 19,007 (58%)
+   * - 10 sign-off of the current flow
+     - be77ab9
+     - 3
+     - GDS, whole sign-off run
+     - +16.7 (sign-off, func SS)
+     - 0
+     - +4.9 (sign-off, SS), +6.5 (FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 12,352 (57.7% of the core with the macros)

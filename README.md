@@ -4,37 +4,40 @@ Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of 
 
 ![routed block](runs/rate_est_routed.png)
 
-The picture is of the routed run 07 (commit 3f016b8); the current flow's routed run 09 did not reach GDS.
+The picture is of the routed and signed-off run 10 (commit be77ab9).
 
-The design is **not signed off**. The figures below come from the runs named in the last column; each run record names its commit.
+The design is **signed off**: `make signoff` at commit be77ab9 ended with `SIGNOFF PASS rate_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and the project's own checks passed in the same run (runs/10_signoff_current.rst). The figures below come from the runs named in the last column; each run record names its commit.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +31.2 ps WNS at sign-off, both modes met at every corner | runs/08_signoff_routed.rst |
-| hold at FF and SS | 8 ps uncertainty | -4.2 ps at FF (10 endpoints), -7.3 ps at SS in func; -31 ps in shift | runs/08_signoff_routed.rst |
-| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | `signoff run --only bench`, run workload |
-| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | `sim/run_bank_latency.sh` |
-| logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/09_current_flow_routed.rst, runs/01_first_synthesis.rst |
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +16.7 ps in func, +4.31 ns in shift, met at every corner | runs/10_signoff_current.rst |
+| hold at FF and SS | 8 ps uncertainty | +4.9 ps at SS, +6.5 ps at FF, in both modes | runs/10_signoff_current.rst |
+| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | runs/10_signoff_current.rst |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | runs/10_signoff_current.rst |
+| logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/10_signoff_current.rst, runs/01_first_synthesis.rst |
 | SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
-| outline | 1.5 times as tall as wide, west edge long | 150.174 x 225.261 um die (1.500), frozen | runs/09_current_flow_routed.rst |
-| starting utilization | 52% | 52.0% (54.4% placed, with scan flops and repair) | runs/04_placement_vector_stage.rst |
-| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/04_placement_vector_stage.rst |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M1 0, M7 2,741 um) | runs/08_signoff_routed.rst |
-| SLVT share | at most 35% of cells | 0% at placement, about 0.2% after repair | runs/04_placement_vector_stage.rst, runs/05_clock_tree_route.rst |
-| scan | 8 chains, 100 MHz shift | 8 chains of 1,623 flops | runs/07_routed_current.rst |
-| static IR drop | 3% per rail | 1.72% (12.0 mV) at 127.9 mW | runs/08_signoff_routed.rst |
-| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | `signoff run --only coverage,mutants` |
+| outline | 1.5 times as tall as wide, west edge long | 150.174 x 225.261 um die (1.500), frozen | runs/10_signoff_current.rst |
+| starting utilization | 52% | 52.0% (57.7% routed, with scan flops, clock tree and repair) | runs/10_signoff_current.rst |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/10_signoff_current.rst |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M1 0, M7 3,237 um) | runs/10_signoff_current.rst |
+| SLVT share | at most 35% of cells | 0.02% (21 of 85,763 cells) | runs/10_signoff_current.rst |
+| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, shift simulation passes on the final netlist | runs/10_signoff_current.rst |
+| clock tree | port registers within 44.4 ps of the mean arrival | 16.1 ps at most (FF), skew 37.2 ps (FF) and 43.6 ps (SS) at the registers | runs/10_signoff_current.rst |
+| static IR drop | 3% per rail | 2.67% on VDD, 1.52% on VSS, at 128.4 mW (TT, workload) | runs/10_signoff_current.rst |
+| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 96.7% (29 of 30) and 100% | runs/10_signoff_current.rst |
 
 ## Status
 
-Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, and the flow from synthesis to GDS with scan stitching and a clock tree.
+Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, the hand-off views, and the whole sign-off of the routed block, with no pending item. RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section), and the floorplan check holds its outline.
 
-Open (each miss stands in signoff/pending with its figure):
-- The current flow (runs/09_current_flow_routed.rst) routes the frozen RTL with no overflow and 0 router violations, at +9.7 ps setup and -0.8 ps hold on the flow's own extraction. Its ECO stage, which repairs the routed database, stops in detailed route with a segmentation fault on an input port net, so that run has no GDS and no sign-off run. The `rtl` comparison passes on the floorplan netlist of the frozen RTL (run of that check alone). Port buffers, SRAM leaf buffers and the scan_en hold check are in the flow but not yet judged by sign-off on a routed database.
-- The last full sign-off (runs/08_signoff_routed.rst, earlier RTL and flow) passed placement, macros, grid, power, IR drop, DRC, LVS, gate simulation, equivalence, structure and crossings, and setup in both modes at every corner, and failed hold, slew, port buffers, clock-pin slew, two router markers and `rtl`. Each miss stands in signoff/pending.
+Known weaknesses and what was not done:
+- The signed-off build was made from an empty build folder in the working tree, at stage inputs equal to commit be77ab9's. It was not repeated from a clean clone.
+- Hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin), half of the 9,416 repair buffers. Worst hold is +4.9 ps.
+- Static IR drop on VDD is 2.67% against the 3% limit, with ideal supplies on the M9 pin shapes. SRAM power, timing and IR drop are estimates, since the SRAM views are typical only.
+- The ECO stage changed nothing on this database. The path that routes the block again after a change was run once, on a scratch copy with a 5 ps hold margin (one buffer, 0 router violations, 52 minutes of detailed route at 6 threads). Rerouting only the changed nets did not work with this router.
+- The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them.
 - Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,621 at the frozen RTL (74,030 at the first synthesis at C = 3, before the vector input register); the first synthesis record gives the breakdown.
 - One mutant survives: `u_counter.busy` stuck at 1 in the walk clock gate's enable. It only keeps the gate open and changes no output, and the tool's proof did not settle it.
-- RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section); the floorplan check holds its outline. Coverage (100% lines and branches) and mutants pass on it.
 
 ## Use
 
@@ -42,7 +45,8 @@ Open (each miss stands in signoff/pending with its figure):
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement; a stage runs again only when the content of its inputs changed |
-| `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the full sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
+| `make views` | hand-off views in build/rate_est/views: Liberty for the slow and the fast corner, abstract LEF, netlist, SPEF, SDC and GDS |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `bash sim/run_bank_latency.sh`, `bash sim/run_reset_x.sh` | bank access and four-state reset simulations |
 
