@@ -800,3 +800,28 @@ x 225.261 um (1.5 times as tall as wide, west edge the long one), core 1.080
 1.080 to 149.094 224.100 um (148.014 x 223.020 um). The floorplan check fails
 on any other die or core. A later RTL change reopens the freeze and is stated
 here with its new figures.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block to build/rate_est/views.
+
+=====================  =====================================================
+view                   content
+=====================  =====================================================
+rate_est_slow.lib      timing model at SS, from the final SPEF
+rate_est_fast.lib      timing model at FF, from the final SPEF
+rate_est.lef           abstract, with the occupied layers blocked
+rate_est.v             netlist without fill, tap and decap cells
+rate_est.spef          parasitics extracted from the final wires
+rate_est_func.sdc      constraints of the mode ``func``
+rate_est_shift.sdc     constraints of the mode ``shift``
+rate_est.gds           layout, with the SRAMs as empty cells
+=====================  =====================================================
+
+Each Liberty view is written in a session that loads only its own corner,
+because with both corners loaded the fast view takes the slow clock-to-output
+delays and hides hold misses at the top. The inputs are taken as ideal
+drivers while the views are written, so that the driving cell of the
+constraints is not counted into every arc. The integrating level adds its
+own driver.
