@@ -152,4 +152,14 @@ The project's own checks in the same ``make signoff`` passed::
 
 Not done in this run: the build was made from an empty build folder in the
 working tree, not from a clean clone, and the hand-off views were written but
-no check reads them.
+no check reads them. A later build from a clean clone of 3fe15ce at 8 threads
+gave the same 1_synth.v, 2_floorplan.odb and 3_pdn.odb, bit for bit. Its
+placement differed by one instance that detailed placement mirrored::
+
+   < [INFO DPL-0020] Mirrored 28009 instances
+   > [INFO DPL-0020] Mirrored 28008 instances
+   < [INFO DPL-0022] HPWL after           398703.9 u
+   > [INFO DPL-0022] HPWL after           398704.2 u
+
+That build was not carried past the clock tree, and the clean clone has had no
+sign-off run.

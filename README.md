@@ -31,7 +31,7 @@ The design is **signed off**: `make signoff` at commit be77ab9 ended with `SIGNO
 Closed: specification, interface and design review record (doc/), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, the hand-off views, and the whole sign-off of the routed block, with no pending item. RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section), and the floorplan check holds its outline.
 
 Known weaknesses and what was not done:
-- The signed-off build was made from an empty build folder in the working tree, at stage inputs equal to commit be77ab9's. It was not repeated from a clean clone.
+- The signed-off build was made from an empty build folder in the working tree, at stage inputs equal to commit be77ab9's. A later build from a clean clone at the same thread count gave the same synthesis netlist, floorplan and power-grid databases, bit for bit. Its placement differed by one mirrored instance (HPWL 398,703.9 against 398,704.2 um). That build was not carried past the clock tree, and the clean clone has had no sign-off run.
 - Hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin), half of the 9,416 repair buffers. Worst hold is +4.9 ps.
 - Static IR drop on VDD is 2.67% against the 3% limit, with ideal supplies on the M9 pin shapes. SRAM power, timing and IR drop are estimates, since the SRAM views are typical only.
 - The ECO stage changed nothing on this database. The path that routes the block again after a change was run once, on a scratch copy with a 5 ps hold margin (one buffer, 0 router violations, 52 minutes of detailed route at 6 threads). Rerouting only the changed nets did not work with this router.
