@@ -19,7 +19,7 @@ define stage
 	else \
 	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
 	  rm -f $(BUILD)/$(1).sha; \
-	  $(4) > $(BUILD)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(BUILD)/$(1).log; exit 1; }; \
+	  { $(4); } > $(BUILD)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(BUILD)/$(1).log; exit 1; }; \
 	  echo "$$hash" > $(BUILD)/$(1).sha; \
 	fi
 endef
@@ -36,7 +36,7 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/legalize.tcl)
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
@@ -47,7 +47,8 @@ cts: place
 route: cts
 	$(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl constraints/func.sdc,$(BUILD)/6_route.odb,$(OPENROAD) flow/route.tcl)
 
-# repairs on extracted parasitics of the routed database, routing again only the nets it touched
+# repairs on the route stage's parasitics of the routed database; after any change every signal wire
+# is destroyed and the block is routed again on its guides
 eco: route
 	$(call stage,7_eco,$(BUILD)/6_route.odb $(BUILD)/6_route.spef flow/eco.tcl flow/corners.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/6_final.odb,$(OPENROAD) flow/eco.tcl)
 

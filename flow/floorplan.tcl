@@ -23,7 +23,7 @@ set site_width 0.054
 set row_height 0.270
 set bank_height 42.0
 
-# outline from the synthesized area at 52% utilization, 1.5 times as tall as wide
+# cell and macro area, for the utilization of the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,19 +35,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
 set aspect 1.5
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 
-# the aspect holds on the die, which is the outline; the core width solves
-# width x (aspect x (width + 2 margin_x) - 2 margin_y) = area / utilization
-set linear [expr {2 * $aspect * $margin_x - 2 * $margin_y}]
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $needed)) / (2 * $aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+# outline frozen at RTL freeze, where synthesis gave 52% utilization at an aspect of 1.5
+set die_width 150.174
 set die_height [expr {$aspect * $die_width}]
+set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y

@@ -45,30 +45,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-puts "placement: [expr {[clock seconds] - $start}] s"
-
-# every supply pin must reach the grid
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-write_db $build/4_place.odb
-
-# timing at the slow corner
-estimate_parasitics -placement
-set report $build/3_place.rpt
-check_setup -verbose > $report
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 >> $report
-tee -file $report -append -quiet {report_design_area}
-
-# layout picture, drawn offscreen since there is no display
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} $build/4_place.png
+# legalization and mirroring run in a fresh session: in this one, two builds with equal legalized cells
+# once differed in one mirrored cell, while the same input read afresh mirrored alike in every run
+write_db $build/4_place_global.odb

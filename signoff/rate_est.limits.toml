@@ -70,3 +70,9 @@ macro_mw = { fakeram7_256x32 = 2.5, fakeram7_128x64 = 1.5 }
 [[goal]]
 figure = "bench_block_cycles"
 max = 575
+
+# outline frozen at RTL freeze: die 150.174 x 225.261 um
+[[goal]]
+figure = "die_area_um2"
+min = 33828
+max = 33829
