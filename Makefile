@@ -10,10 +10,10 @@ SOURCES := $(shell if [ -f design.json ]; then python3 -c 'import json; print(" 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
 # a stage runs again only when the content of its inputs changed since its last good run
-# arguments: stage name, inputs, output, command
+# arguments: stage name, inputs, output, command, and settings that count as inputs
 define stage
 	@mkdir -p $(BUILD)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@hash=$$({ sha256sum $(2); $(if $(5),echo "$(5)";) } | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -36,7 +36,7 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/legalize.tcl)
+	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/legalize.tcl,$(if $(CI_PLACEMENT),CI_PLACEMENT=$(CI_PLACEMENT)))
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
@@ -78,7 +78,7 @@ signoff: final
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/rate_est.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) --out build/signoff/ci_function
-	$(MAKE) place
+	$(MAKE) place CI_PLACEMENT=1
 	signoff run signoff/rate_est.toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
 	$(OPENROAD) flow/check_floorplan.tcl
 
