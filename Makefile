@@ -69,7 +69,7 @@ signoff: final
 	bash sim/run_bank_latency.sh || failed=1; \
 	bash sim/run_reset_x.sh || failed=1; \
 	bash sim/run_scan_shift.sh || failed=1; \
-	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
+	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
 	exit $$failed
 
 # continuous integration: model tests, the bench with coverage, mutants and planted faults,

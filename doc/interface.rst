@@ -244,9 +244,10 @@ the map skid buffer is full.
 Pin order
 =========
 
-All west-edge pins alternate between M4 and M6. Buses are placed south to
-north in the order below, group by group and within a group in the order
-listed, each with bit 0 at its south end.
+All west-edge pins alternate between M4 and M6, starting with M4 at the
+south end. Buses are placed south to north in the order below, group by
+group and within a group in the order listed, each with bit 0 at its
+south end.
 
 =====  ============================================================  ==========
 group  ports, south to north                                         pins (C=3)

@@ -2,6 +2,7 @@ set build build/rate_est
 set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/4_place.odb"}]
 set start [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
 set pin_order [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.txt"}]
+set interface [expr {[info exists ::env(INTERFACE_SPEC)] ? $::env(INTERFACE_SPEC) : "doc/interface.rst"}]
 
 set failures 0
 proc judge {ok message} {
@@ -155,84 +156,354 @@ foreach inst [$block getInsts] {
 set density [expr {100.0 * $strip_cells / $strip_area}]
 judge [expr {$density <= 65.0}] [format "port strip density %.1f%% (at most 65%%)" $density]
 
-# pins against the committed order
-set west {}
-set north {}
-set channel [open $pin_order]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*(#|$)} $line]} {
+# a failing item prints its first ten misses
+proc miss {text} {
+  incr ::misses
+  if {$::misses <= 10} {
+    puts "  $text"
+  }
+}
+
+proc bits {port width} {
+  if {$width == 1} {
+    return [list $port]
+  }
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$port\[$bit\]"
+  }
+  return $names
+}
+
+# interface specification by section
+set misses 0
+set lines {}
+if {[file readable $interface]} {
+  set channel [open $interface]
+  set lines [split [read $channel] "\n"]
+  close $channel
+} else {
+  miss "$interface cannot be read"
+}
+set sections {}
+set heading ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  set next [lindex $lines [expr {$index + 1}]]
+  if {[regexp {^\w} $line] && [regexp {^(=+|-+)$} $next] && [string length $next] == [string length $line]} {
+    set heading $line
+    incr index
     continue
   }
-  lassign $line side port width
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend $side [expr {$width == 1 ? $port : "$port\[$bit\]"}]
+  dict lappend sections $heading $line
+}
+foreach section {Ports {Pin order}} {
+  if {![dict exists $sections $section]} {
+    miss "$interface has no $section section"
+    dict set sections $section {}
   }
 }
-close $channel
-set signals 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr signals
-  }
-}
-judge [expr {[llength $west] + [llength $north] == $signals}] \
-  "[llength $west] west and [llength $north] north pins listed for $signals signal ports"
 
-proc pin_place {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    return {}
+# port widths at the built C
+set rows {}
+set row {}
+foreach line [dict get $sections Ports] {
+  if {[regexp {^   \* - (.*)$} $line -> cell]} {
+    lappend rows $row
+    set row [list $cell]
+  } elseif {[regexp {^     - ?(.*)$} $line -> cell] && [llength $row]} {
+    lappend row $cell
   }
+}
+lappend rows $row
+set widths {}
+foreach row $rows {
+  lassign $row names direction width
+  if {[llength $row] == 0 || $names eq "port"} {
+    continue
+  }
+  set ports {}
+  foreach name [split [regsub -all {,\s*} $names ,] ,] {
+    if {[regexp {^``(\w+)``$} $name -> port]} {
+      lappend ports $port
+    }
+  }
+  if {![regexp {\((\d+)\)$} $width -> values]} {
+    set values [split [regsub -all {,\s*} $width ,] ,]
+  }
+  if {[llength $ports] == 0 || [llength $ports] != [llength [split [regsub -all {,\s*} $names ,] ,]] ||
+      [llength $values] != [llength $ports] || [lsearch -not -regexp $values {^\d+$}] >= 0} {
+    miss "unparsed port row: $names | $width"
+    continue
+  }
+  foreach port $ports value $values {
+    dict set widths $port $value
+  }
+}
+
+# pin table: groups from the south, ports of a group in order
+set order [dict get $sections {Pin order}]
+set borders [lsearch -all -regexp $order {^=+( +=+)+$}]
+set starts {}
+if {[llength $borders] >= 3} {
+  foreach span [regexp -all -indices -inline {=+} [lindex $order [lindex $borders 0]]] {
+    lappend starts [lindex $span 0]
+  }
+}
+set group_totals {}
+set group_ports {}
+if {[llength $starts] != 3} {
+  miss "no pin table of three columns in the $interface Pin order section"
+} else {
+  foreach line [lrange $order [expr {[lindex $borders 1] + 1}] [expr {[lindex $borders 2] - 1}]] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set group [string trim [string range $line 0 [expr {[lindex $starts 1] - 1}]]]
+    set ports [string trim [string range $line [lindex $starts 1] [expr {[lindex $starts 2] - 1}]]]
+    set pins [string trim [string range $line [lindex $starts 2] end]]
+    if {![regexp {^``(\w+( \w+)*)``$} $ports -> names]} {
+      miss "unparsed pin table line: $line"
+    } elseif {$group eq [expr {[llength $group_totals] + 1}] && [regexp {^\d+$} $pins]} {
+      lappend group_totals $pins
+      lappend group_ports $names
+    } elseif {$group eq "" && $pins eq "" && [llength $group_totals]} {
+      lset group_ports end [concat [lindex $group_ports end] $names]
+    } else {
+      miss "unparsed pin table line: $line"
+    }
+  }
+}
+
+# west layers, north order and pin counts from the same section
+set text [regsub -all {\s+} [join $order " "] " "]
+set west_layers {}
+if {[regexp {alternate between (M\d+) and (M\d+), starting with (M\d+) at the south end} $text -> first second start] &&
+    $start in [list $first $second]} {
+  set west_layers [expr {$start eq $first ? [list $first $second] : [list $second $first]}]
+} else {
+  miss "west layers not found in the Pin order section"
+}
+set west_total ""
+if {![regexp {The west edge carries [^,.]*, (\d+) at C = \d+\.} $text -> west_total]} {
+  miss "west pin count not found in the Pin order section"
+}
+set north_total ""
+set north_layer ""
+if {![regexp {The north edge carries (\d+) pins on (M\d+)\.} $text -> north_total north_layer]} {
+  miss "north pin count and layer not found in the Pin order section"
+}
+set north_ports {}
+if {[regexp {``(\w+)`` is at the middle of the edge, and the others follow it to the east in the order ``([^`]+)``} $text -> first rest]} {
+  set north_ports [list $first {*}$rest]
+} else {
+  miss "north order not found in the Pin order section"
+}
+
+# expand the buses, bit 0 first
+set spec_west {}
+set spec_north {}
+foreach side {west north} ports [list [join $group_ports] $north_ports] {
+  foreach port $ports {
+    if {[dict exists $widths $port]} {
+      lappend spec_$side {*}[bits $port [dict get $widths $port]]
+    } else {
+      miss "$port has no width in the ports table"
+    }
+  }
+}
+judge [expr {$misses == 0 && [llength $group_totals] > 0}] \
+  "$interface pin table read: [llength $group_totals] west groups of [llength [join $group_ports]] ports on [join $west_layers " and "], [llength $north_ports] north ports on $north_layer ($misses misses)"
+
+set misses 0
+set totals {}
+foreach total $group_totals ports $group_ports {
+  set sum 0
+  foreach port $ports {
+    if {[dict exists $widths $port]} {
+      incr sum [dict get $widths $port]
+    }
+  }
+  lappend totals $sum
+  if {$sum != $total} {
+    miss "group [llength $totals] has $sum pins by the ports table and $total in the pin table"
+  }
+}
+if {$west_total ne [llength $spec_west]} {
+  miss "[llength $spec_west] west pins by the ports table, $west_total in the text"
+}
+if {$north_total ne [llength $spec_north]} {
+  miss "[llength $spec_north] north pins by the ports table, $north_total in the text"
+}
+judge [expr {$misses == 0}] \
+  "pin table totals [join $totals " "], [llength $spec_west] west and [llength $spec_north] north pins, as the port widths give ($misses misses)"
+
+# pin-order file against the table, pin by pin
+set west {}
+set north {}
+set misses 0
+if {[file readable $pin_order]} {
+  set channel [open $pin_order]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^(west|north) +(\w+) +(\d+)$} [string trim $line] -> side port width]} {
+      lappend $side {*}[bits $port $width]
+    } else {
+      miss "unparsed pin-order line: $line"
+    }
+  }
+  close $channel
+} else {
+  miss "$pin_order cannot be read"
+}
+foreach side {west north} {
+  set listed [set $side]
+  set expected [set spec_$side]
+  for {set index 0} {$index < max([llength $listed], [llength $expected])} {incr index} {
+    set found [lindex $listed $index]
+    set want [lindex $expected $index]
+    if {$found ne $want} {
+      miss "$side pin $index is [expr {$found eq "" ? "missing" : $found}], the pin table gives [expr {$want eq "" ? "none" : $want}]"
+    }
+  }
+}
+judge [expr {$misses == 0 && [llength $spec_west] > 0}] \
+  "$pin_order follows the pin table, [llength $west] west and [llength $north] north pins ($misses misses)"
+
+# pins against the table's order, in the database and in the abstract view
+proc check_pins {prefix places die} {
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set listed [concat $::spec_west $::spec_north]
+  judge [expr {[llength $listed] > 0 && [llength $listed] == [dict size $places] && [llength [lsort -unique $listed]] == [llength $listed]}] \
+    "$prefix[llength $::spec_west] west and [llength $::spec_north] north pins listed for [dict size $places] signal ports"
+
+  set ::misses 0
+  set index 0
+  set last -1
+  foreach pin $::spec_west {
+    set layer [lindex $::west_layers [expr {$index % 2}]]
+    set place [expr {[dict exists $places $pin] ? [dict get $places $pin] : ""}]
+    if {$place eq ""} {
+      miss "$pin is not placed"
+    } else {
+      lassign $place found x0 y0 x1 y1
+      if {$found ne $layer || $x0 != $die_x0 || $y0 <= $last} {
+        miss "$pin on $found at [microns $x0] [microns $y0], expected $layer on the west edge north of the previous pin"
+      }
+      set last $y0
+    }
+    incr index
+  }
+  judge [expr {$::misses == 0}] "${prefix}west pins in order, south to north, alternating [join $::west_layers " and "] ($::misses misses)"
+
+  set ::misses 0
+  set last -1
+  foreach pin $::spec_north {
+    set place [expr {[dict exists $places $pin] ? [dict get $places $pin] : ""}]
+    if {$place eq ""} {
+      miss "$pin is not placed"
+    } else {
+      lassign $place found x0 y0 x1 y1
+      if {$found ne $::north_layer || $y1 != $die_y1 || $x0 <= $last} {
+        miss "$pin on $found at [microns $x0] [microns $y0], expected $::north_layer on the north edge east of the previous pin"
+      }
+      set last $x0
+    }
+  }
+  judge [expr {$::misses == 0}] "${prefix}north pins in order, west to east, on $::north_layer ($::misses misses)"
+
+  set first [lindex $::spec_north 0]
+  set place [expr {[dict exists $places $first] ? [dict get $places $first] : ""}]
+  if {$place eq ""} {
+    judge 0 "${prefix}no first north pin placed"
+    return
+  }
+  lassign $place found x0 y0 x1 y1
+  set middle [expr {($die_x0 + $die_x1) / 2.0}]
+  judge [expr {abs(($x0 + $x1) / 2.0 - $middle) <= 0.5 * $::dbu}] \
+    [format "%s%s at %.3f um, the middle of the north edge is %.3f um" $prefix $first [microns [expr {($x0 + $x1) / 2.0}]] [microns $middle]]
+}
+
+set places {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set place {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set place [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      break
     }
+    break
   }
-  return {}
+  dict set places [$bterm getName] $place
 }
+check_pins "" $places [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-set index 0
-set last -1
-set misses 0
-foreach pin $west {
-  set place [pin_place $pin]
-  set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
-  if {$place eq ""} {
-    puts "  $pin is not placed"
-    incr misses
-  } else {
-    lassign $place found x0 y0 x1 y1
-    if {$found ne $layer || $x0 != [$die xMin] || $y0 <= $last} {
-      puts "  $pin on $found at [microns $x0] [microns $y0], expected $layer on the west edge north of the previous pin"
-      incr misses
-    }
-    set last $y0
-  }
-  incr index
-}
-judge [expr {$misses == 0}] "west pins in order, south to north, alternating M4 and M6 ($misses misses)"
-
-set last -1
-set misses 0
-foreach pin $north {
-  set place [pin_place $pin]
-  if {$place eq ""} {
-    puts "  $pin is not placed"
-    incr misses
-  } else {
-    lassign $place found x0 y0 x1 y1
-    if {$found ne "M5" || $y1 != [$die yMax] || $x0 <= $last} {
-      puts "  $pin on $found at [microns $x0] [microns $y0], expected M5 on the north edge east of the previous pin"
-      incr misses
-    }
-    set last $x0
+# abstract view: the file that ABSTRACT_LEF names, else the views' LEF beside a routed database
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
 }
-judge [expr {$misses == 0}] "north pins in order, west to east, on M5 ($misses misses)"
-lassign [pin_place clk] found x0 y0 x1 y1
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
-judge [expr {abs(($x0 + $x1) / 2.0 - $middle) <= 0.5 * $dbu}] \
-  [format "clk at %.3f um, the middle of the north edge is %.3f um" [microns [expr {($x0 + $x1) / 2.0}]] [microns $middle]]
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  set abstract $::env(ABSTRACT_LEF)
+} elseif {$routed} {
+  set abstract $build/views/rate_est.lef
+} else {
+  set abstract ""
+}
+if {$abstract eq ""} {
+  puts "not checked: abstract LEF, since the database is not routed and ABSTRACT_LEF is not set"
+} elseif {![file readable $abstract]} {
+  judge 0 "abstract LEF $abstract not found"
+} else {
+  set places {}
+  set size {0 0}
+  set pin ""
+  set use SIGNAL
+  set layer ""
+  set channel [open $abstract]
+  while {[gets $channel line] >= 0} {
+    switch -regexp -matchvar match -- $line {
+      {^\s*SIZE ([\d.]+) BY ([\d.]+) ;} {
+        set size [lmap value [lrange $match 1 2] {expr {round($value * $dbu)}}]
+      }
+      {^  PIN (\S+)$} {
+        set pin [lindex $match 1]
+        set use SIGNAL
+        dict set places $pin {}
+      }
+      {^  END (\S+)$} {
+        set pin ""
+      }
+      {^\s*USE (\w+) ;} {
+        set use [lindex $match 1]
+      }
+      {^\s*LAYER (\S+) ;} {
+        set layer [lindex $match 1]
+      }
+      {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} {
+        if {$pin ne "" && [dict get $places $pin] eq ""} {
+          dict set places $pin [list $layer {*}[lmap value [lrange $match 1 4] {expr {round($value * $dbu)}}]]
+        }
+      }
+    }
+    if {$pin ne "" && $use in {POWER GROUND}} {
+      dict unset places $pin
+      set pin ""
+    }
+  }
+  close $channel
+  judge [expr {$size eq [list [$die dx] [$die dy]]}] \
+    "abstract $abstract size [lmap value $size {microns $value}] um, the die [microns [$die dx]] [microns [$die dy]] um"
+  check_pins "abstract: " $places [list 0 0 {*}$size]
+}
 
 # layers: signals up to M7, supply pins on M9
 set top [$block getMaxRoutingLayer]
