@@ -702,7 +702,8 @@ the map pins span 45% to 57% of the height (pins 398 to 503), near
 mid-height and equally near both bank rows. The
 register port, scan, ``clk`` and ``rst_n`` are on the north edge on M5,
 with ``clk`` at its middle. The pin-order file is the interface to mode
-decision and is checked against the placed pins.
+decision. The floorplan check holds it, the placed and routed pins and the
+abstract view to the pin table of the interface specification, pin by pin.
 
 Each region's cell area is taken from synthesis. Every region is kept
 under 65% density with scan, clock tree and hold buffers included, by

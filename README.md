@@ -18,7 +18,7 @@ The design is **signed off**: `make signoff` at commit be77ab9 ended with `SIGNO
 | SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
 | outline | 1.5 times as tall as wide, west edge long | 150.174 x 225.261 um die (1.500), frozen | runs/10_signoff_current.rst |
 | starting utilization | 52% | 52.0% (57.7% routed, with scan flops, clock tree and repair) | runs/10_signoff_current.rst |
-| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | order, sides and layers pass `flow/check_floorplan.tcl` | runs/10_signoff_current.rst |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | pin-order file, routed pins and abstract LEF match the interface pin table pin by pin | runs/12_pin_order_check.rst |
 | signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (M1 0, M7 3,237 um) | runs/10_signoff_current.rst |
 | SLVT share | at most 35% of cells | 0.02% (21 of 85,763 cells) | runs/10_signoff_current.rst |
 | scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, shift simulation passes on the final netlist | runs/10_signoff_current.rst |
