@@ -177,3 +177,32 @@ test or run that covers it.
      - The hub drops ``reg_req`` for a cycle, and the block ignores it
        until it has sampled it low.
      - ``bench run tables``
+
+Later findings
+==============
+
+Faults found after the review, in the design or in its records, are kept
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The cell-area column of the run table mixed definitions. Run 07
+       gave 19,002 um2 with the macros and tap cells, and run 08 gave
+       12,118 um2 for the same database without them. Run 09 gave the
+       clock tree stage's area as the routed one, run 03 carried the
+       placed utilization of run 04, and the C = 4 area of run 01 had no
+       record.
+     - low
+     - The column counts standard cells without macros, tap cells and
+       fillers, as the sign-off does. Every row is restated from its
+       record or marked as not recorded, and the derived figures are
+       explained under the table.
+     - run table

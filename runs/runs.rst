@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Setup and hold
 slack are at SS with 5% OCV and the specification's uncertainties. Cell
-area is the standard-cell area of the database (macros aside). Records of
-each run are beside this table.
+area is the area of the standard cells in um2, with the macros, tap cells
+and fillers left out, as the sign-off counts it. It is given for the last
+database of the run, and a figure from an earlier stage names that stage.
+Records of each run are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ each run are beside this table.
      - n/a
      - n/a
      - n/a
-     - 12,457 (C = 4), 10,379 (C = 3)
+     - 10,379 (C = 3); not recorded at C = 4
    * - 02 placement
      - b6d6821
      - 4
@@ -48,7 +50,7 @@ each run are beside this table.
      - +1.1, ideal clock
      - 0 in the trial global route
      - not routed
-     - 10,379 at synthesis, 54.4% placed utilization
+     - not recorded (10,379 at synthesis)
    * - 04 placement
      - f3eb054
      - 3
@@ -58,7 +60,7 @@ each run are beside this table.
      - +16.2, ideal clock
      - not routed
      - not routed
-     - 10,503 at synthesis, 54.4% placed utilization
+     - 11,311 (10,503 at synthesis)
    * - 07 routed
      - 3f016b8
      - 3
@@ -68,7 +70,7 @@ each run are beside this table.
      - -4.2 at FF (5 endpoints)
      - 0
      - 2 (cost-table spacing)
-     - 19,002 (57% of the core)
+     - 12,118
    * - 08 sign-off of run 07
      - 3f016b8
      - 3
@@ -78,7 +80,7 @@ each run are beside this table.
      - -7.3 (func SS), -31.1 (shift SS)
      - 0
      - 2 router markers, KLayout DRC passes
-     - 12,118 (57.4%)
+     - 12,118
    * - 09 current flow
      - ba21977
      - 3
@@ -88,7 +90,7 @@ each run are beside this table.
      - -0.8 (flow's extraction)
      - 0
      - 0 router violations; no GDS
-     - 19,007 (58%)
+     - not recorded (12,124 after the clock tree)
    * - 10 sign-off of the current flow
      - be77ab9
      - 3
@@ -98,4 +100,15 @@ each run are beside this table.
      - +4.9 (sign-off, SS), +6.5 (FF)
      - 0
      - 0 router violations; sign-off DRC passes
-     - 12,352 (57.7% of the core with the macros)
+     - 12,352
+
+Cell areas that are not read directly from a record are derived from it as
+follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um
+core with the macros and without the tap cells, which leaves 11,311 um2
+after the 6,701.4 um2 of macros. Run 07 recorded 19,002 um2 with the
+macros and the tap cells, and the sign-off of the same database (run 08)
+counted 12,118 um2. Run 09 recorded the clock tree stage's 19,007 um2 with
+the macros and the tap cells, because its route stage reported no area.
+Run 10 built the same clock tree, whose report gives 19,007.3 um2 of which
+6,701.4 um2 are macros and 182.4 um2 tap cells. The first synthesis at
+C = 4 was recorded by its cell count only.
