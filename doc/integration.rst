@@ -1,0 +1,654 @@
+=================================
+Donousa-RateEst integration notes
+=================================
+
+Design
+======
+
+Donousa-RateEst (``rate_est``) is delivered to the chip as a hard block,
+one for each encode pipe. It is flat in ASAP7 with ``CANDIDATES`` = 3, has
+one clock (``clk``, 889 ps), one synchronous reset, 19 SRAM macros inside
+and the supplies VDD and VSS only. Mode decision abuts the west edge,
+which carries every data port. The register port, the reset, scan and the
+clock enter on the north edge, and the supplies are M9 straps over the
+block.
+
+The figures below were measured on builds of the flow that are recorded
+in the run table, and each table names its run in its title. Figures that
+rest on the SRAM views are estimates, because those views are typical
+only (see Hand-off views).
+
+Placement
+=========
+
+.. list-table:: Outline, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure
+   * - die
+     - 150.174 x 225.261 um, origin at the south-west corner
+   * - core
+     - 1.080, 1.080 to 149.094, 224.100 um
+   * - orientation
+     - R0 only
+   * - origin on the chip's track grid
+     - x a multiple of 0.048 um, y a multiple of 0.192 um
+
+The block is placed without rotation or mirroring. The west edge, the
+long one, faces mode decision. A mirror about the vertical axis would move
+the data pins to the east edge, and a mirror about the horizontal axis
+would reverse the south-to-north order that mode decision has frozen. The
+pins sit on the platform's routing tracks counted from the block's origin
+(M4 at y = 0.012 + 0.048k um, M6 at y = 0.016 + 0.064k um, M5 at
+x = 0.012 + 0.048k um). The origin must therefore fall on the grid above
+to keep them on the chip's tracks.
+
+Pins
+----
+
+.. list-table:: Signal pins, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 10 8 22 24 18 18
+
+   * - edge
+     - pins
+     - layers
+     - pin shape (um)
+     - pitch (um)
+     - centres (um)
+   * - west
+     - 883
+     - M4 and M6 in turn, M4 at the south end
+     - 0.4 x 0.024 on M4, 0.4 x 0.032 on M6, from x = 0
+     - 0.204 to 0.308, and 0.48 to 0.53 on one layer
+     - y = 1.212 to 223.980
+   * - north
+     - 98
+     - M5
+     - 0.024 x 0.4, from the top edge
+     - 0.432 (nine M5 tracks)
+     - x = 75.084 (``clk``) to 116.988 (``scan_out[7]``)
+
+The west pins are spread evenly over the core height and snapped to their
+tracks. They follow the order frozen with mode decision, given in the
+interface specification, section Pin order, with every bus's bit 0 at its
+south end. The map pins lie between y = 101.7 and 128.3 um. The north pins
+start with ``clk`` at the middle of the edge and run east in the order of
+the same section. The exact place of every pin is in the abstract view,
+and the floorplan check holds the placed pins to the pin order in CI and
+in every sign-off run.
+
+Mode decision abuts the west edge with no gap, and each of its pins must
+meet the block's pin of the same net at the same y on the same layer. The
+block's signal wires beside the pins come within 0.033 to 0.048 um of
+that edge on M2 to M6. The neighbour's own metal at the shared edge must
+keep the kit's spacing from them, end-of-line rules included.
+
+Keep-outs
+---------
+
+The abstract view blocks M1 to M9 over the rectangle from x = 0 to
+149.094 um and y = 0.301 to 225.261 um, apart from the M9 supply straps.
+The obstruction thus reaches the west and north edges and leaves 0.301 um
+open along the south edge and 1.080 um along the east edge. The chip's
+router keeps the kit's spacing to it by itself. The table gives the block's
+nearest shapes to each edge and what the chip must leave there.
+
+.. list-table:: Edges of the block, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - edge
+     - nearest shapes of the block, from the edge
+     - the chip leaves
+   * - west
+     - Pins on M4 and M6 at 0. Signal wires on M2 to M6 at 0.033 to
+       0.048 um. Cells at 1.080 um.
+     - Mode decision abuts. Only the matched pins meet at the edge.
+   * - north
+     - Pins on M5 at 0. Signal wires on M4 and M5 at 0.213 um and on M2,
+       M3 and M6 at 0.216 to 0.333 um. Cells at 1.161 um.
+     - M5 open north of the 98 pins (x = 75.07 to 117.00 um) for their
+       wires, and the kit's spacing elsewhere.
+   * - east
+     - Tap cells and the M1 and M2 rails at 1.080 um, the cost-table
+       macros at 1.100 um, signal wires at 7.5 um.
+     - The kit's spacing to the abstract.
+   * - south
+     - Signal wires on M2 and M3 at 0.306 um. Cells at 1.080 um.
+     - The kit's spacing to the abstract.
+   * - above
+     - M1 to M9 over the whole outline.
+     - No chip wire on M1 to M9 except the supply connection to the M9
+       straps. The Pad layer is free.
+
+Clock and reset
+===============
+
+``clk`` is on M5 at x = 75.084 um, the middle of the north edge. Inside,
+the tree root sits at the band centre and the tree is balanced on the
+registers with no useful skew. Each SRAM clock pin has a leaf buffer of
+its own, a copy of the one that drives the nearest register, on the same
+parent net. The SRAMs are clocked about 20 ps after the register mean.
+
+.. list-table:: Clock arrival from the ``clk`` pin (ps), run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 8 12 10 10 10 10 10 10 10 10
+
+   * - corner
+     - driver at ``clk``
+     - registers, min
+     - mean
+     - max
+     - skew
+     - port registers, min
+     - mean
+     - max
+     - SRAM clock pins, mean
+   * - SS
+     - ideal
+     - 267.3
+     - 284.7
+     - 309.5
+     - 42.2
+     - 269.2
+     - 277.7
+     - 297.8
+     - 305.7
+   * - SS
+     - BUFx2
+     - 325.2
+     - 342.9
+     - 368.8
+     - 43.6
+     - 328.4
+     - 336.9
+     - 356.0
+     - 364.7
+   * - FF
+     - ideal
+     - 167.7
+     - 181.1
+     - 205.3
+     - 37.6
+     - 172.5
+     - 179.3
+     - 197.4
+     - 198.8
+   * - FF
+     - BUFx2
+     - 188.4
+     - 201.6
+     - 225.6
+     - 37.2
+     - 192.8
+     - 199.6
+     - 217.7
+     - 219.2
+
+Each arrival is the mean of the early and the late arrival with 5% OCV, on
+the final parasitics, with one corner loaded in each session. The BUFx2
+rows are the conditions of sign-off, whose constraints drive every input
+with ``BUFx2_ASAP7_75t_L``. The ideal rows take that driver away and are
+what a strong chip driver sees. The 1,626 port registers (those within one
+stage of a port) lie within 14.5 ps (SS) and 16.1 ps (FF) of the mean of
+all registers as signed off, inside the sign-off window of 44.4 ps. At TT
+the mean is 219.3 ps with an ideal driver and 251.9 ps as signed off.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. The chip's clock tree must therefore
+take the ``clk`` pin as a sink 284.7 ps (SS) and 181.1 ps (FF) deep, plus
+the delay of its own driver into the pin (19.6 fF at SS), and balance it
+against the registers of mode decision and of the control hub that
+exchange data with the block. Skew between the two sides is not in the
+slack figures below and comes off them. A late block clock takes hold
+slack from the inputs and setup slack from the outputs, and an early one
+the reverse. Note that the Liberty views carry the insertion delay of the
+BUFx2 conditions (see What was not checked), so the ideal rows are the
+figures to balance against.
+
+``rst_n`` is on the north edge beside ``clk``. It is synchronous to
+``clk``, active low and registered on entry. It is timed as a data input
+with the 490 ps budget of the north pins. A single low sample at a
+rising edge is a complete reset, and no minimum length is needed. The
+window in which every ready, valid and ``reg_ack`` output is held low, and
+the edge at which each port first accepts again, are given edge by edge in
+the interface specification, section Reset. The cost tables and the vector
+cost registers are not reset and must be written through the register
+port before the first block.
+
+Port timing
+===========
+
+The block meets the port budgets of the specification (section Budgets)
+in both modes. The constraints drive every input with
+``BUFx2_ASAP7_75t_L`` and load the west outputs with 3 fF and the north
+outputs with 5 fF. Each budget is the share of the cycle taken outside the
+block, counted from the mean register clock arrival, with 0 ps on the hold
+side. The chip's own paths must fit the same shares: at most 350 ps from
+a mode-decision register to a west input pin, at most 400 ps from a west
+output pin into a mode-decision register, and at most 490 ps each way on
+the north pins, in ``func``. The slack is what is left inside the block
+beyond its budget.
+
+.. list-table:: Port slack in ``func`` (ps), run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - interface
+     - budget outside
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - ``map_valid``, ``map_tag``, ``map_index``
+     - 350 in
+     - 251.7
+     - 51.7
+     - 20.8
+   * - ``pal_*`` inputs
+     - 350 in
+     - 183.1
+     - 53.8
+     - 20.3
+   * - ``bv_*`` inputs
+     - 350 in
+     - 194.1
+     - 47.0
+     - 15.8
+   * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
+     - 350 in
+     - 117.8
+     - 44.2
+     - 16.7
+   * - ``map_ready``, ``pal_ready``, ``bv_ready``
+     - 400 out
+     - 344.5
+     - 68.6
+     - 32.0
+   * - ``res_map_*`` outputs
+     - 400 out
+     - 327.6
+     - 82.9
+     - 39.7
+   * - ``res_color_*`` outputs
+     - 400 out
+     - 330.6
+     - 87.1
+     - 44.3
+   * - ``res_bv_*`` outputs
+     - 400 out
+     - 321.3
+     - 82.7
+     - 39.8
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 490 in
+     - 99.7
+     - 43.0
+     - 22.2
+   * - ``reg_ack``, ``reg_rdata``
+     - 490 out
+     - 165.5
+     - 98.9
+     - 53.6
+   * - ``rst_n``
+     - 490 in
+     - 171.3
+     - 45.8
+     - 31.0
+   * - ``scan_in``
+     - 490 in
+     - 113.1
+     - 4.9
+     - 7.1
+   * - ``scan_out``
+     - 490 out
+     - 146.4
+     - 101.5
+     - 53.9
+   * - ``scan_en``
+     - held at 0
+     - not timed
+     - not timed
+     - not timed
+
+.. list-table:: Port slack in ``shift`` (ps), run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - interface
+     - budget outside
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - ``map_valid``, ``map_tag``, ``map_index``
+     - 3,000 in
+     - 6,712.7
+     - 51.7
+     - 20.8
+   * - ``pal_*`` inputs
+     - 3,000 in
+     - 6,644.1
+     - 53.8
+     - 20.3
+   * - ``bv_*`` inputs
+     - 3,000 in
+     - 6,655.1
+     - 47.0
+     - 15.8
+   * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
+     - 3,000 in
+     - 6,578.8
+     - 44.2
+     - 16.7
+   * - ``map_ready``, ``pal_ready``, ``bv_ready``
+     - 3,000 out
+     - 6,843.6
+     - 76.4
+     - 36.3
+   * - ``res_map_*`` outputs
+     - 3,000 out
+     - 6,832.9
+     - 87.2
+     - 42.2
+   * - ``res_color_*`` outputs
+     - 3,000 out
+     - 6,835.9
+     - 91.3
+     - 46.7
+   * - ``res_bv_*`` outputs
+     - 3,000 out
+     - 6,818.3
+     - 87.0
+     - 42.3
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 3,000 in
+     - 6,700.7
+     - 43.0
+     - 22.2
+   * - ``reg_ack``, ``reg_rdata``
+     - 3,000 out
+     - 6,766.5
+     - 98.9
+     - 53.6
+   * - ``rst_n``
+     - 3,000 in
+     - 6,772.3
+     - 45.8
+     - 31.0
+   * - ``scan_en``
+     - 3,000 in
+     - 4,310.7
+     - 96.7
+     - 42.4
+   * - ``scan_in``
+     - 3,000 in
+     - 6,714.1
+     - 4.9
+     - 7.1
+   * - ``scan_out``
+     - 3,000 out
+     - 6,747.4
+     - 101.5
+     - 53.9
+
+The slacks were read with OpenSTA from the routed database of run 10, its
+final parasitics and the committed constraints of each mode, one corner a
+session. The same sessions give the worst slacks of the sign-off run for
+the whole block (setup +16.7 ps at SS, hold +4.9 ps at SS and +6.5 ps at
+FF). The thinnest margin at a port is the hold of ``scan_in[2]`` into its
+chain's first flip-flop (4.9 ps), and the west inputs keep 15.8 to
+20.8 ps of hold at FF. A chip register that drives the block must not be
+clocked earlier than the block's register mean by more than these.
+
+Every west output leaves a register in the port strip, and every west
+input enters one. The handshake, the register port
+and the outcome of requests that meet on one resource are specified in
+the interface specification, sections Handshakes, Register port protocol
+and Ordering and collisions, and the chip must follow them as written
+there.
+
+Power
+=====
+
+.. list-table:: Supply pins, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 10 10 12 10 34 24
+
+   * - net
+     - layer
+     - width
+     - straps
+     - west edge of strap k (k = 0 to 6)
+     - extent
+   * - VSS
+     - M9
+     - 1.6 um
+     - 7
+     - x = 4.28 + 21.6k um
+     - y = 1.071 to 224.109 um
+   * - VDD
+     - M9
+     - 1.6 um
+     - 7
+     - x = 7.48 + 21.6k um
+     - y = 1.071 to 224.109 um
+
+The straps run north to south over the full core height at a pitch of
+21.6 um for each net, with VDD 1.6 um east of VSS. Below them the block
+has its own grid: M8 straps at the same pitch, M7 at 10.8 um, M5 and M6
+at 5.4 um, the M1 and M2 rails, and a grid over each SRAM down to its M4
+supply pins. The chip connects to the M9 straps along their length, from
+the Pad layer or with its own M9 straps laid over them at the same x. It
+runs no M8 and no other M9 over the block.
+
+.. list-table:: Power at TT (0.7 V) on the workload, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - mW
+   * - SRAM macros, from their views
+     - 51.6
+   * - SRAM macros, full-rate allowance (2.5 mW an index macro, 1.5 mW a
+       cost macro)
+     - 44.5
+   * - registers
+     - 13.6
+   * - clock tree and clock gates
+     - 9.7
+   * - combinational cells
+     - 8.9
+   * - total
+     - 128.4
+   * - of the total, leakage
+     - 2.6
+
+The activity is that of the testbench's workload run (7.8 us of the
+sustained workload at 889 ps), simulated without cell delays, which
+leaves glitch power out. The power is an estimate, because the SRAM views
+are typical only and the SRAMs carry the specification's full-rate allowance
+(section Power grid) on top of the power of their views.
+
+.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 10 22 38 30
+
+   * - rail
+     - drop in the block
+     - worst place
+     - left to the chip of the 3%
+   * - VDD
+     - 2.67% (18.7 mV)
+     - ``clkbuf_sram_2`` at (47.6, 223.8) um
+     - 0.33% (2.3 mV)
+   * - VSS
+     - 1.52% (10.7 mV)
+     - index SRAM of bank 6 at (63.8, 22.3) um
+     - 1.48% (10.3 mV)
+
+The drop was solved at 0.7 V with the power above, each rail fed evenly
+over its seven straps. The chip's drop up to the straps adds to the
+block's, and the specification's limit of 3% holds for each rail as a
+whole. The chip's grid may therefore drop at most 2.3 mV on VDD and
+10.3 mV on VSS at the block's straps. These figures are estimates for
+the same reason as the power.
+
+Scan
+====
+
+The block has full scan in 8 chains. Shift runs in mode ``shift`` at
+100 MHz with ``scan_en`` high, which also opens every clock gate through
+its test enable. In ``func`` ``scan_en`` must be held low, and the
+constraints hold it at 0 there and never time it at speed. Because
+``scan_en`` is timed only against the 10 ns shift clock, a capture
+launched from the last shift edge at speed is not supported.
+
+.. list-table:: Scan chains, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - chain
+     - input
+     - output
+     - flip-flops
+     - output inverted
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,622
+     - no
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,622
+     - no
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,623
+     - yes
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,622
+     - no
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,622
+     - no
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,623
+     - yes
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,622
+     - no
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,623
+     - yes
+
+The kit's scan flip-flop has only an inverting output, so a chain of odd
+length returns its data inverted. The 12,979 flip-flops are stitched in
+placement order. The scan shift simulation of the final netlist flushed a
+random pattern of 4,096 bits through all chains and passed.
+
+The functional Liberty views hold ``scan_en`` at 0 and do not time the
+shift. Shift is timed by the shift-mode views, ``rate_est_shift_slow.lib``
+and ``rate_est_shift_fast.lib``, written with the constraints of mode
+``shift``. In that mode every port has a budget of 3 ns each way, and the
+slack of each is in the tables of Port timing.
+
+Hand-off views
+==============
+
+``make views`` writes the views from the database that sign-off judged
+and the flow's final parasitics.
+
+.. list-table:: Hand-off views, run 10 (commit be77ab9)
+   :header-rows: 1
+   :widths: 24 18 38 20
+
+   * - view
+     - content
+     - written by
+     - corner and mode
+   * - ``rate_est_slow.lib``
+     - timing model
+     - ``write_timing_model`` with the final SPEF and the ``func``
+       constraints, in a session that loads only the SS libraries
+     - SS (0.63 V, 100 C), ``func``
+   * - ``rate_est_fast.lib``
+     - timing model
+     - as above, with only the FF libraries
+     - FF (0.77 V, 0 C), ``func``
+   * - ``rate_est_shift_slow.lib``, ``rate_est_shift_fast.lib``
+     - timing model of scan shift, not written in run 10
+     - as the functional views, with the ``shift`` constraints
+     - SS and FF, ``shift``
+   * - ``rate_est.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, with the signal
+       pins, the M9 supply pins and M1 to M9 blocked
+     - every corner
+   * - ``rate_est.v``
+     - netlist
+     - ``write_verilog`` without filler, tap and decap cells
+     - every corner
+   * - ``rate_est.spef``
+     - parasitics
+     - OpenROAD's extraction of the final wires with the platform's
+       rules, one set for every corner
+     - every corner
+   * - ``rate_est_func.sdc``, ``rate_est_shift.sdc``
+     - constraints
+     - copies of the block's constraints
+     - ``func``, ``shift``
+   * - ``rate_est.gds``
+     - layout
+     - KLayout stream with the kit's cells as instances and the SRAMs as
+       empty cells
+     - every corner
+
+The SRAMs are the platform's ``fakeram7_256x32`` and ``fakeram7_128x64``.
+The kit has no layout for them, and the GDS holds their outlines only.
+Their timing views are typical only and carry a 10% derate in the constraints,
+so every timing figure of a path through an SRAM is an estimate, as are
+the power and the IR drop. The constraint views source the SDC procedures
+of the sign-off command (``at_mean_arrival``), which place each budget at
+the mean register clock arrival. They can therefore be read only where the
+sign-off command is installed and with the block's clock tree in place.
+
+What was not checked
+====================
+
+- No DRC was run across the abutment with mode decision, and the west
+  pins were checked against the block's own pin order only, not against
+  mode decision's abstract.
+- No chip grid has been connected to the M9 straps. The IR drop assumes
+  ideal supplies along their whole length.
+- The Liberty views were not compared with the timing of the layout. They
+  count the BUFx2 driving cell of the constraints into their arcs,
+  because ``set_drive 0`` does not remove a driving cell in OpenSTA. A
+  slow view written from the same database without the driving cell gives
+  the ``clk`` pin a clock-tree path of 261.4 to 324.4 ps in place of 318.6
+  to 384.3 ps, and the setup arcs of ``map_valid`` and ``reg_req`` are
+  53 ps and 49 ps larger (-94.5 and -150.6 ps in place of -148.0 and
+  -199.3 ps).
+- The shift-mode Liberty views were not among the views of run 10.
+- Power was analysed at TT only. Power and leakage at SS and FF, and
+  current density in the chip's grid, were not.
+- Timing of the block flat inside the chip was not run.
+- The sign-off DRC deck ran on 74 of the die's 368 windows, as it samples
+  them. LVS traced the metal to the cells' pins without extracting
+  devices, since the kit has no LVS deck, and the kit has no antenna
+  rules.
+- Run 10 was built from an empty build folder in a working tree, not from
+  a clean clone.
