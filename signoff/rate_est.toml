@@ -44,3 +44,10 @@ says = "BANK LATENCY FAIL"
 patch = "tests/faults/skid_ready_no_reset.patch"
 command = "bash sim/run_reset_x.sh"
 says = "RESET X FAIL"
+
+# the walk gate check reads the gate through the hierarchy, which the netlists of gatesim lack
+[[extra_bench]]
+top = "rate_est_tb"
+files = ["tb/rate_est_tb.sv"]
+defines = ["WALK_GATE_PROBE"]
+plusargs = ["+test=mixed", "+test=reset"]

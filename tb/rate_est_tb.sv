@@ -855,6 +855,29 @@ module rate_est_tb;
     end
   end
 
+`ifdef WALK_GATE_PROBE
+  // walk clock gate
+  // The gate cannot be seen at the ports, so its clock is read through the hierarchy, which the netlists
+  // lack. Once every complete block has given its result, no block waits, is walked or is counted, and
+  // outside a reset the gate must pass no edge.
+  int     walk_edges = 0;
+  int     walk_edges_seen = 0;
+  bit     walk_closed = 0;
+  longint walk_closed_cycles = 0;
+
+  always @(posedge dut.clk_walk) walk_edges++;
+
+  always @(negedge clk) begin
+    if (walk_closed) begin
+      if (walk_edges != walk_edges_seen)
+        fail($sformatf("walk clock gate open at edge %0d with every map result taken", edge_count - 1));
+      walk_closed_cycles++;
+    end
+    walk_edges_seen = walk_edges;
+    walk_closed = edge_count >= 2 && !reset_span(edge_count) && map_queue.size() == 0;
+  end
+`endif
+
   // watchdog
   longint watchdog_limit = 200000;
 
@@ -1402,6 +1425,9 @@ module rate_est_tb;
     endcase
 
     $display("results: map %0d, color %0d, vector %0d in %0d cycles", map_results, pal_results, bv_results, edge_count);
+`ifdef WALK_GATE_PROBE
+    $display("walk clock gate closed in all %0d cycles with no map result outstanding", walk_closed_cycles);
+`endif
     $display("BENCH PASS");
     $finish;
   end
