@@ -45,9 +45,9 @@ patch = "tests/faults/skid_ready_no_reset.patch"
 command = "bash sim/run_reset_x.sh"
 says = "RESET X FAIL"
 
-# the walk gate check reads the gate through the hierarchy, which the netlists of gatesim lack
+# the walk gate check binds a probe inside the design, which the main bench must not do
 [[extra_bench]]
 top = "rate_est_tb"
-files = ["tb/rate_est_tb.sv"]
+files = ["tb/rate_est_tb.sv", "tb/gate_probe.sv"]
 defines = ["WALK_GATE_PROBE"]
 plusargs = ["+test=mixed", "+test=reset"]

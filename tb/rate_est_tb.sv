@@ -857,17 +857,19 @@ module rate_est_tb;
 
 `ifdef WALK_GATE_PROBE
   // walk clock gate
-  // The gate cannot be seen at the ports, so its clock is read through the hierarchy, which the netlists
-  // lack. Once every complete block has given its result, no block waits, is walked or is counted, and
-  // outside a reset the gate must pass no edge.
+  // The gate cannot be seen at the ports, so a probe is bound to every clock gate cell and counts the
+  // edges of the walk gate. Once every complete block has given its result, no block waits, is walked or
+  // is counted, and outside a reset the gate must pass no edge.
+  int     walk_gates = 0;
   int     walk_edges = 0;
   int     walk_edges_seen = 0;
   bit     walk_closed = 0;
   longint walk_closed_cycles = 0;
 
-  always @(posedge dut.clk_walk) walk_edges++;
+  bind ICGx1_ASAP7_75t_L gate_probe u_gate_probe (.gated_clk (GCLK));
 
   always @(negedge clk) begin
+    if (edge_count == 2 && walk_gates != 1) fail($sformatf("%0d probes found the walk clock gate, expected 1", walk_gates));
     if (walk_closed) begin
       if (walk_edges != walk_edges_seen)
         fail($sformatf("walk clock gate open at edge %0d with every map result taken", edge_count - 1));
