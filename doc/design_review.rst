@@ -206,3 +206,16 @@ in the same form.
        record or marked as not recorded, and the derived figures are
        explained under the table.
      - run table
+   * - L2
+     - The mutant draw left ``counter_busy`` stuck at 1 in the enable of
+       ``u_gate_walk`` alive. It keeps the walk gate open while no walk
+       runs and changes no output, so every bench run passed on it.
+     - medium
+     - The testbench binds a probe to the clock gate cells and fails
+       when the walk gate passes an edge outside a reset while every
+       complete block has given its map result. The probe reaches inside
+       the design, so it is compiled with ``WALK_GATE_PROBE`` only, in an
+       extra bench of runs ``mixed`` and ``reset`` that coverage and
+       mutants use. Mutants 30 of 30 and 20 of 20 in control are caught,
+       and the mutant fails both runs at edge 13.
+     - ``bench run mixed``, ``bench run reset`` (extra bench)

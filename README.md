@@ -37,7 +37,7 @@ Known weaknesses and what was not done:
 - The ECO stage changed nothing on this database. The path that routes the block again after a change was run once, on a scratch copy with a 5 ps hold margin (one buffer, 0 router violations, 52 minutes of detailed route at 6 threads). Rerouting only the changed nets did not work with this router.
 - The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them.
 - Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`. The corrected planned size is 74,621 at the frozen RTL (74,030 at the first synthesis at C = 3, before the vector input register); the first synthesis record gives the breakdown.
-- One mutant survives: `u_counter.busy` stuck at 1 in the walk clock gate's enable. It only keeps the gate open and changes no output, and the tool's proof did not settle it.
+- The mutant of `u_counter.busy` stuck at 1 in the walk clock gate's enable changes no output. Only the walk gate check catches it, which binds a probe inside the design and so runs in an extra bench (runs `mixed` and `reset`). With it, `signoff run --only lock,design,bench,coverage,mutants` at commit b9ceb51 caught 30 of 30 mutants and 20 of 20 in control. The extra bench does not count at a release, where the design's own bench catches 29 of 30.
 
 ## Use
 
