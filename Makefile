@@ -42,7 +42,7 @@ check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
 
 cts: place
-	$(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/scan_stitch.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/cts_legalize.tcl flow/corners.tcl flow/scan_stitch.tcl flow/report_clock.tcl constraints/func.sdc,$(BUILD)/5_cts.odb,$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_legalize.tcl)
 
 route: cts
 	$(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl constraints/func.sdc,$(BUILD)/6_route.odb,$(OPENROAD) flow/route.tcl)

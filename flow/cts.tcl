@@ -115,26 +115,8 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 set_dont_use {HB*xp67_ASAP7_75t_L}
 puts "hold repair: [expr {[clock seconds] - $start}] s"
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
 puts "cts: [expr {[clock seconds] - $start}] s"
 
-write_db $build/5_cts.odb
-
-source flow/report_clock.tcl
-report_clock_tree $build/5_cts_clock.rpt
-
-# timing
-estimate_parasitics -placement
-set report $build/5_cts.rpt
-report_tns -max > $report
-report_wns -max >> $report
-report_tns -min >> $report
-report_wns -min >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-tee -file $report -append -quiet {report_design_area}
-tee -file $report -append -quiet {report_cell_usage}
+# legalization and mirroring run in a fresh session, as after placement, since optimize_mirroring in
+# this one mirrored one cell differently in two builds of identical placement
+write_db $build/5_cts_repaired.odb
