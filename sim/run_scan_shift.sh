@@ -7,19 +7,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/rate_est/6_final.v}
 chains=${SCAN_CHAINS:-$root/build/rate_est/5_scan_chains.rpt}
 work=${BUILD_DIR:-$root/build/sim/scan_shift}
-mkdir -p "$work/lib"
+mkdir -p "$work"
 
-# cell functions from the kit's Liberty; the ICG has none there and takes the bench's model
-library=$FLOW_HOME/platforms/asap7/lib/NLDM
-reads=""
-for vt in LVT SLVT; do
-  for name in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
-    zcat "$library/asap7sc7p5t_$name.lib.gz" > "$work/lib/$name.lib"
-    reads+="read_liberty -ignore_miss_func $work/lib/$name.lib; "
-  done
-  reads+="read_liberty -ignore_miss_func $library/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib; "
-done
-TMPDIR=/tmp yosys -q -p "$reads write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 || { tail -20 "$work/cells.log"; exit 1; }
+bash "$root/sim/liberty_cells.sh" "$work"
 
 # chain lengths from the stitch report; each scan flop inverts, so a chain inverts when its length is odd
 plusargs=$(awk 'NR > 1 { printf "+length%d=%d ", $1, $2 }' "$chains")
