@@ -86,6 +86,34 @@ module bank_latency_tb;
     .scan_out        (scan_out)
   );
 
+  // stage 1 and stage 5 registers
+  logic [7:0]      walker_enable;
+  logic            walker_half;
+  logic [2:0]      walker_lane;
+  logic [2:0]      walker_segment;
+  logic [23:0]     walker_column_group;
+  logic [7:0]      lane_valid;
+  logic [24*C-1:0] lane_pixel;
+
+  // NETLIST reads the flops of a final netlist through the assigns that run_bank_latency.sh writes.
+  // The netlist keeps one flop for an address bit that is equal in every bank, so the row of every
+  // issue is derived from bank 0's lane and segment (bank b serves lane (d - b) mod 8).
+`ifdef NETLIST
+  localparam string VIEW = "netlist";
+  `include "bank_latency_probes.svh"
+`else
+  localparam string VIEW = "RTL";
+  assign walker_enable = dut.u_walker.rd_en;
+  assign walker_half = dut.u_walker.rd_half;
+  assign walker_lane = {dut.u_walker.rd_addr[1:0], dut.u_walker.rd_row[0]};
+  assign walker_segment = dut.u_walker.rd_addr[4:2];
+  for (genvar bank = 0; bank < 8; bank++) begin : g_column_group
+    assign walker_column_group[bank*3 +: 3] = dut.u_walker.rd_addr[bank*8+5 +: 3];
+  end
+  assign lane_valid = dut.u_crossbar.ln_valid;
+  assign lane_pixel = dut.u_crossbar.ln_pix;
+`endif
+
   longint edge_count = 0;
 
   always @(posedge clk) edge_count <= edge_count + 1;
@@ -161,7 +189,6 @@ module bank_latency_tb;
 
   always @(negedge clk) begin
     longint loaded;
-    logic [7:0] address;
     int row;
     int column;
     int value;
@@ -171,8 +198,8 @@ module bank_latency_tb;
 
       // lane registers, checked before this edge's issues are recorded
       for (int lane = 0; lane < 8; lane++) begin
-        if (dut.u_crossbar.ln_valid[lane]) begin
-          value = int'(dut.u_crossbar.ln_pix[lane * PIX_W +: PIX_W]);
+        if (lane_valid[lane]) begin
+          value = int'(lane_pixel[lane * PIX_W +: PIX_W]);
           if (issue_open[value]) begin
             latency = int'(loaded - issue_edge[value]) + 1;
             if (latency < latency_low[issue_bank[value]][issue_half[value]]) latency_low[issue_bank[value]][issue_half[value]] = latency;
@@ -185,15 +212,14 @@ module bank_latency_tb;
           end
           lane_last[lane] = PIX_W'(value);
         end
-        lane_last_valid[lane] = dut.u_crossbar.ln_valid[lane];
+        lane_last_valid[lane] = lane_valid[lane];
       end
 
       // walker address registers
       for (int bank = 0; bank < 8; bank++) begin
-        if (dut.u_walker.rd_en[bank]) begin
-          address = dut.u_walker.rd_addr[bank * 8 +: 8];
-          column = int'(address[7:5]) * 8 + bank;
-          row = int'(address[4:0]) * 2 + int'(dut.u_walker.rd_row[bank]);
+        if (walker_enable[bank]) begin
+          column = int'(walker_column_group[bank * 3 +: 3]) * 8 + bank;
+          row = int'(walker_segment) * 8 + int'(walker_lane - 3'(bank));
           value = row * 64 + column;
           if (issue_open[value]) begin
             $display("ERROR edge %0d: pixel (%0d, %0d) issued again before it reached a lane", loaded, row, column);
@@ -202,7 +228,7 @@ module bank_latency_tb;
           issue_open[value] = 1;
           issue_edge[value] = loaded;
           issue_bank[value] = bank;
-          issue_half[value] = int'(dut.u_walker.rd_half);
+          issue_half[value] = int'(walker_half);
           issues++;
         end
       end
@@ -210,7 +236,7 @@ module bank_latency_tb;
   end
 
   always @(posedge clk) begin
-    if (res_map_valid) results++;
+    if (rst_n && res_map_valid) results++;
   end
 
   initial begin
@@ -255,10 +281,10 @@ module bank_latency_tb;
       ok = 0;
     end
     if (ok) begin
-      $display("BANK LATENCY PASS: %0d edges for every bank and half, limit %0d", reference, limit);
+      $display("BANK LATENCY PASS on the %s: %0d edges for every bank and half, limit %0d", VIEW, reference, limit);
       $finish;
     end else begin
-      $display("BANK LATENCY FAIL: latencies differ, exceed the limit of %0d edges, or reads were lost", limit);
+      $display("BANK LATENCY FAIL on the %s: latencies differ, exceed the limit of %0d edges, or reads were lost", VIEW, limit);
       $fatal(1, "bank latency check failed");
     end
   end
