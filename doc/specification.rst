@@ -318,7 +318,8 @@ inclusively, the edges k to k+4 are five, the limit for bank access. The stage-2
 keeps the SRAM access free of long wire, so the 218 ps access sees only
 channel wire, and the distance from the bank to the band center is taken
 between stage 4 and stage 5 with only the rotation multiplexer. A
-separate bank access simulation measures the latency of every bank.
+separate bank access simulation measures the latency of every bank and half,
+on the RTL and on the final netlist.
 
 The walker delivers the crossbar control aligned with stage 4, in the
 cycle when the bank data registers hold the issue's data: rotation

@@ -13,7 +13,7 @@ The design is **signed off**: `make signoff` at commit be77ab9 ended with `SIGNO
 | clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +16.7 ps in func, +4.31 ns in shift, met at every corner | runs/10_signoff_current.rst |
 | hold at FF and SS | 8 ps uncertainty | +4.9 ps at SS, +6.5 ps at FF, in both modes | runs/10_signoff_current.rst |
 | sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | runs/10_signoff_current.rst |
-| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half | runs/10_signoff_current.rst |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the final netlist | runs/10_signoff_current.rst, runs/13_bank_latency_netlist.rst |
 | logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/10_signoff_current.rst, runs/01_first_synthesis.rst |
 | SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
 | outline | 1.5 times as tall as wide, west edge long | 150.174 x 225.261 um die (1.500), frozen | runs/10_signoff_current.rst |
@@ -48,7 +48,7 @@ Known weaknesses and what was not done:
 | `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `make views` | hand-off views in build/rate_est/views: Liberty for the slow and the fast corner, abstract LEF, netlist, SPEF, SDC and GDS |
 | `make cases` | regenerates tests/cases/ from the reference model |
-| `bash sim/run_bank_latency.sh`, `bash sim/run_reset_x.sh` | bank access and four-state reset simulations |
+| `bash sim/run_bank_latency.sh [NETLIST]`, `bash sim/run_reset_x.sh` | bank access simulation on the RTL or on a netlist such as build/rate_est/6_final.v, and four-state reset simulation |
 
 Build results go to build/, which may be a link to a larger disk. Runs of OpenROAD use `NUM_THREADS` (8 by default) and repeat exactly at a fixed count.
 
