@@ -67,6 +67,7 @@ signoff: final
 	$(MAKE) --no-print-directory views || failed=1; \
 	signoff run signoff/rate_est.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	bash sim/run_bank_latency.sh || failed=1; \
+	bash sim/run_bank_latency.sh $(BUILD)/6_final.v || failed=1; \
 	bash sim/run_reset_x.sh || failed=1; \
 	bash sim/run_scan_shift.sh || failed=1; \
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
