@@ -807,23 +807,77 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the routed block to build/rate_est/views.
+The mode of a view is the SDC it was written or is timed under, and the
+corner is the Liberty corner of its session.
 
-=====================  =====================================================
-view                   content
-=====================  =====================================================
-rate_est_slow.lib      timing model at SS, from the final SPEF
-rate_est_fast.lib      timing model at FF, from the final SPEF
-rate_est.lef           abstract, with the occupied layers blocked
-rate_est.v             netlist without fill, tap and decap cells
-rate_est.spef          parasitics extracted from the final wires
-rate_est_func.sdc      constraints of the mode ``func``
-rate_est_shift.sdc     constraints of the mode ``shift``
-rate_est.gds           layout, with the SRAMs as empty cells
-=====================  =====================================================
+.. list-table::
+   :header-rows: 1
 
-Each Liberty view is written in a session that loads only its own corner,
-because with both corners loaded the fast view takes the slow clock-to-output
-delays and hides hold misses at the top. The inputs are taken as ideal
-drivers while the views are written, so that the driving cell of the
-constraints is not counted into every arc. The integrating level adds its
-own driver.
+   * - file
+     - content
+     - mode
+     - corner
+   * - rate_est_slow.lib
+     - timing model from the final SPEF
+     - ``func``
+     - SS
+   * - rate_est_fast.lib
+     - timing model from the final SPEF
+     - ``func``
+     - FF
+   * - rate_est_shift_slow.lib
+     - timing model from the final SPEF
+     - ``shift``
+     - SS
+   * - rate_est_shift_fast.lib
+     - timing model from the final SPEF
+     - ``shift``
+     - FF
+   * - rate_est.lef
+     - abstract with the pins as placed, every occupied layer blocked over
+       the outline
+     - both
+     - none
+   * - rate_est.v
+     - netlist without fill, tap and decap cells
+     - both
+     - none
+   * - rate_est.spef
+     - parasitics extracted from the final wires
+     - both
+     - both
+   * - rate_est_func.sdc
+     - constraints of ``func``
+     - ``func``
+     - both
+   * - rate_est_shift.sdc
+     - constraints of ``shift``
+     - ``shift``
+     - both
+   * - rate_est.gds
+     - layout, with the SRAMs as empty cells
+     - both
+     - none
+
+Each Liberty view is written in a session that loads only its own corner
+and reads only its own mode's SDC, because with both corners loaded the
+fast view takes the slow clock-to-output delays and hides hold misses at
+the top. The ``func`` views have no arcs on ``scan_en``, which ``func``
+holds at 0. The ``shift`` views time every port against the 100 MHz shift
+clock, ``scan_en`` and ``scan_in`` included.
+
+write_timing_model counts the driving cell of the SDC into every arc and
+adds the SDC's output load to every load index of the clock-to-output
+tables, and a later ``set_drive 0`` leaves the driving cell in place. The
+views are therefore written with ``set_driving_cell`` and ``set_load``
+skipped, so that the inputs are ideal drivers and the outputs carry only
+the load of the table. The integrating level adds its own driver and load.
+The arcs are nominal: write_timing_model leaves out the SDC's derates, so
+the clock-to-output arcs take the integrating level's own 5% derate, while
+the setup and hold arcs take none.
+
+The abstract blocks every occupied layer over the bounding box of the
+block's shapes, which ends 0.3 um inside the south edge and 1.1 um inside
+the east edge. The writing session adds an M1 obstruction over the die
+(the database is not written back), so that M1 to M9 are blocked over the
+whole outline and nothing of the top routes through the block.

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/rate_est
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set_thread_count $::env(NUM_THREADS)
 file mkdir $build/views
 
@@ -19,15 +20,25 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_spef $build/6_final.spef
 
+# write_timing_model counts the SDC's driving cell into every arc and adds the SDC's load to every index
+# of the output tables, and a later set_drive leaves the driving cell in place, so both commands are skipped:
+# the inputs are ideal drivers and the outputs carry only the load of the table
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
-# the driving cell would be counted into every arc of the view, so the inputs are ideal drivers here
-set_drive 0 [all_inputs]
-write_timing_model -library_name rate_est_$corner -cell_name rate_est $build/views/rate_est_$corner.lib
+set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name rate_est $build/views/$name.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
+  # the occupied layers are blocked over the bounding box of the block's shapes, which stops 0.3 um short
+  # of the south edge and 1.1 um short of the east edge, so an M1 obstruction over the die widens it to the outline
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M1] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $build/views/rate_est.lef
+
   write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build/views/rate_est.v
   file copy -force $build/6_final.spef $build/views/rate_est.spef
   file copy -force constraints/func.sdc $build/views/rate_est_func.sdc
