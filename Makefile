@@ -55,12 +55,15 @@ eco: route
 final: eco
 	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
 
-# hand-off views: Liberty for each mode and corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS
+# hand-off views: Liberty for each mode and corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS,
+# then the check of the views against the routed block
+VIEWS := $(addprefix $(BUILD)/views/,rate_est.lef rate_est.v rate_est_slow.lib rate_est_fast.lib rate_est_shift_slow.lib rate_est_shift_fast.lib rate_est_func.sdc rate_est_shift.sdc)
 views: final
 	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/func.sdc,$(BUILD)/views/rate_est_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_shift_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/shift.sdc,$(BUILD)/views/rate_est_shift_slow.lib,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_shift_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/shift.sdc,$(BUILD)/views/rate_est_shift_fast.lib,VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,9_views_check,$(VIEWS) $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/check_views.tcl flow/pin_order.txt constraints/func.sdc constraints/shift.sdc,$(BUILD)/views_check/report.txt,$(OPENROAD) flow/check_views.tcl)
 
 # every check runs even when an earlier one fails, and the target fails if any did;
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record

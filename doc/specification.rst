@@ -806,9 +806,10 @@ here with its new figures.
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block to build/rate_est/views.
-The mode of a view is the SDC it was written or is timed under, and the
-corner is the Liberty corner of its session.
+``make views`` writes the views of the routed block to build/rate_est/views
+and then reads them back with the view check (flow/check_views.tcl), which
+fails the target on any fault. The mode of a view is the SDC it was written
+or is timed under, and the corner is the Liberty corner of its session.
 
 .. list-table::
    :header-rows: 1
@@ -817,47 +818,58 @@ corner is the Liberty corner of its session.
      - content
      - mode
      - corner
+     - read by the view check
    * - rate_est_slow.lib
      - timing model from the final SPEF
      - ``func``
      - SS
+     - Liberty and timing items
    * - rate_est_fast.lib
      - timing model from the final SPEF
      - ``func``
      - FF
+     - Liberty and timing items
    * - rate_est_shift_slow.lib
      - timing model from the final SPEF
      - ``shift``
      - SS
+     - Liberty and timing items
    * - rate_est_shift_fast.lib
      - timing model from the final SPEF
      - ``shift``
      - FF
+     - Liberty and timing items
    * - rate_est.lef
      - abstract with the pins as placed, every occupied layer blocked over
        the outline
      - both
      - none
+     - LEF items
    * - rate_est.v
      - netlist without fill, tap and decap cells
      - both
      - none
+     - port list of every item
    * - rate_est.spef
      - parasitics extracted from the final wires
      - both
      - both
+     - not read
    * - rate_est_func.sdc
      - constraints of ``func``
      - ``func``
      - both
+     - timing item, for the models
    * - rate_est_shift.sdc
      - constraints of ``shift``
      - ``shift``
      - both
+     - timing item, for the models
    * - rate_est.gds
      - layout, with the SRAMs as empty cells
      - both
      - none
+     - not read
 
 Each Liberty view is written in a session that loads only its own corner
 and reads only its own mode's SDC, because with both corners loaded the
@@ -881,3 +893,62 @@ block's shapes, which ends 0.3 um inside the south edge and 1.1 um inside
 the east edge. The writing session adds an M1 obstruction over the die
 (the database is not written back), so that M1 to M9 are blocked over the
 whole outline and nothing of the top routes through the block.
+
+View check
+----------
+
+The check has three groups of items, each printed as one ``pass:`` or
+``FAIL:`` line. The abstract must have:
+
+- the frozen die as its size (150.174 x 225.261 um) and class BLOCK,
+- one pin for every port of the netlist, with the netlist's direction, and
+  no other signal pin,
+- pin shapes equal to the routed database's,
+- each west pin on M4 or M6 at x = 0 and each north pin on M5 at the top
+  edge, as the pin-order file gives the edge, with the pin's centre on a
+  track of its layer in the routed database's track grid (the grid that the
+  floorplan makes with the platform's make_tracks.tcl),
+- VDD and VSS on M9 only,
+- obstructions that cover the outline on each of M1 to M7.
+
+Each Liberty view must be read in full, and must have:
+
+- the time unit, capacitance unit, nominal voltage and nominal temperature
+  of the kit's library of its corner (1ps, 1 fF, 0.63 V and 100 C at SS,
+  0.77 V and 0 C at FF),
+- every netlist port with its direction, each bus with the netlist's
+  width and bit range, and no other pin than VDD and VSS, which carry no
+  arcs,
+- ``clk`` as its clock pin,
+- setup and hold arcs from ``clk`` on every input that the mode times
+  (all but ``clk`` and the inputs that the mode's case analysis holds), and
+  a rising-edge arc from ``clk`` on every output.
+
+For the timing items each Liberty view is timed as a one-cell design under
+the SDC handed off with it, and the routed block (6_final.odb with
+6_final.spef) under the same mode's SDC at the same corner, each in a
+session of its own. Both have ideal input drivers (the SDC's
+``set_driving_cell`` skipped, as when the views are written) and
+propagated clocks, and both apply the SDC's derates. The block's port
+budgets count from the clock arrival at the register that
+``at_mean_arrival`` picks, the model's from its ``clk`` pin, so the
+block's slack at a port is compared with the model's less that register's
+late arrival (input setup), plus its early arrival (input hold), plus its
+late arrival (output setup) or less its early arrival (output hold). A
+port fails when the two differ by more than its bound:
+
+- on inputs 0.01 ps, because a setup or hold arc is a scalar taken at zero
+  input slew, which is what both sessions apply, so that only the printed
+  digits of the view differ,
+- on outputs 0.01 ps plus the interpolation error of the port's
+  clock-to-output tables. Between load points x1 and x2 linear
+  interpolation is off by at most (x2 - x1)(smax - smin)/4, where smax and
+  smin are the largest and smallest slope of that step and its two
+  neighbours. It is taken at the SDC's load and at that load plus the
+  pin's own capacitance, which the timer adds at the driver.
+
+The line of each view gives its worst setup and hold difference with its
+port. The models in their present form fail this item: they leave out the
+derates on their setup and hold arcs, and they give each output one
+clock-to-output table, the late one, where the block's early path is
+faster (run record 11).

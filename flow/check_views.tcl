@@ -1,0 +1,624 @@
+set build build/rate_est
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+set work [file dirname $views]/[file tail $views]_check
+set platform $::env(FLOW_HOME)/platforms/asap7
+set cells $platform/lib/NLDM
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 2}]
+set checks [expr {[info exists ::env(VIEW_CHECKS)] ? $::env(VIEW_CHECKS) : "lef liberty timing"}]
+
+# timing session of the routed block or of one Liberty view as a one-cell design, started by the check below:
+# it writes the reference register's clock arrival and the worst slacks and the load of every port
+if {[info exists ::env(PORT_SLACKS)]} {
+  lassign $::env(PORT_SLACKS) design mode corner output
+  set process [dict get {slow SS fast FF} $corner]
+  if {$design eq "block"} {
+    read_db $build/6_final.odb
+    foreach vt {LVT SLVT} {
+      foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
+        read_liberty $cells/asap7sc7p5t_$name.lib.gz
+      }
+      read_liberty $cells/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+  } else {
+    # a kit library first, so that the SDC is read in ps and fF
+    read_liberty $cells/asap7sc7p5t_INVBUF_LVT_${process}_nldm_220122.lib.gz
+  }
+  read_liberty $cells/fakeram7_256x32.lib
+  read_liberty $cells/fakeram7_128x64.lib
+  if {$design eq "block"} {
+    read_spef $build/6_final.spef
+  } else {
+    read_liberty $design
+    read_verilog $work/rate_est_top.v
+    link_design rate_est_top
+  }
+
+  # ideal input drivers, as the views are written; the model is timed under the constraints handed off with it
+  proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
+  read_sdc [expr {$design eq "block" ? "constraints/$mode.sdc" : "$views/rate_est_$mode.sdc"}]
+
+  # port budgets count from a register at the mean clock arrival in the block, from the clk pin in the model
+  set reference [lindex [at_mean_arrival clk] 3]
+  set late 0.0
+  set early 0.0
+  if {$reference ne ""} {
+    set late [get_property $reference arrival_max_rise]
+    set early [get_property $reference arrival_min_rise]
+  }
+  set channel [open $output w]
+  puts $channel [list reference $late $early]
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction in {input output}} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+      puts $channel [list [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min] $load]
+    }
+  }
+  close $channel
+  exit
+}
+
+file mkdir $work
+set failures 0
+set results {}
+proc judge {ok message} {
+  set line [expr {$ok ? "pass: $message" : "FAIL: $message"}]
+  puts $line
+  lappend ::results $line
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc sample {names} {
+  return [join [lrange $names 0 4] " "][expr {[llength $names] > 5 ? " ..." : ""}]
+}
+
+# netlist ports
+set ports {}
+set bits {}
+set channel [open $views/rate_est.v]
+set inside 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*module\s+rate_est\M} $line]} {
+    set inside 1
+  } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);} $line -> direction msb lsb names]} {
+    foreach name [split $names ", "] {
+      if {$name eq ""} {
+        continue
+      }
+      if {$msb eq ""} {
+        dict set ports $name [list $direction {} {}]
+        dict set bits $name $direction
+      } else {
+        dict set ports $name [list $direction $msb $lsb]
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+          dict set bits "$name\[$bit\]" $direction
+        }
+      }
+    }
+  } elseif {$inside && [regexp {^\s*(wire|endmodule)\M} $line]} {
+    break
+  }
+}
+close $channel
+judge [expr {[dict size $ports] > 0 && [dict exists $ports clk]}] \
+  "netlist rate_est.v: [dict size $ports] ports, [dict size $bits] bits, clk among them"
+
+# which edge each port leaves by
+set side {}
+set channel [open flow/pin_order.txt]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^\s*(#|$)} $line]} {
+    lassign $line edge port width
+    for {set bit 0} {$bit < $width} {incr bit} {
+      dict set side [expr {$width == 1 ? $port : "$port\[$bit\]"}] $edge
+    }
+  }
+}
+close $channel
+
+# inputs that a mode holds by case analysis have no arcs in its view
+proc held_inputs {mode} {
+  set held {}
+  set channel [open constraints/$mode.sdc]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> patterns]} {
+      foreach pattern $patterns {
+        foreach bit [dict keys $::bits] {
+          if {[string match $pattern $bit]} {
+            lappend held $bit
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return $held
+}
+
+# the routed database gives the track grid and the pins as placed
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+if {"lef" in $checks} {
+  read_lef -library $views/rate_est.lef
+  set master [[ord::get_db] findMaster rate_est]
+  judge [expr {$master ne "NULL"}] "rate_est.lef holds the macro rate_est"
+}
+if {"lef" in $checks && $master ne "NULL"} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  judge [expr {[$master getType] eq "BLOCK" && $width == 150174 && $height == 225261}] \
+    "LEF macro [$master getType] of [microns $width] x [microns $height] um (frozen die 150.174 x 225.261)"
+
+  # pins against the netlist
+  set missing {}
+  set extra {}
+  set turned {}
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies $mterm
+    } elseif {![dict exists $bits $name]} {
+      lappend extra $name
+    } elseif {[string toupper [dict get $bits $name]] ne [$mterm getIoType]} {
+      lappend turned "$name [$mterm getIoType]"
+    }
+  }
+  dict for {name direction} $bits {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+      lappend missing $name
+    }
+  }
+  judge [expr {![llength $missing] && ![llength $extra] && ![llength $turned]}] \
+    "LEF signal pins: [expr {[dict size $bits] - [llength $missing]}] of [dict size $bits] netlist ports\
+     ([llength $missing] missing[expr {[llength $missing] ? ": [sample $missing]" : ""}],\
+     [llength $extra] not in the netlist[expr {[llength $extra] ? ": [sample $extra]" : ""}],\
+     [llength $turned] with another direction[expr {[llength $turned] ? ": [sample $turned]" : ""}])"
+
+  # pin shapes against the routed database, and against the edges and tracks of the plan
+  array set tracks {}
+  foreach layer {M4 M6} {
+    foreach y [[$block findTrackGrid [$tech findLayer $layer]] getGridY] {
+      set tracks($layer,$y) 1
+    }
+  }
+  foreach x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {
+    set tracks(M5,$x) 1
+  }
+  set moved {}
+  set off {}
+  set edge {west 0 north 0 none 0}
+  dict for {name direction} $bits {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set placed {}
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[lsort $shapes] ne [lsort $placed]} {
+      lappend moved $name
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    set where [expr {[dict exists $side $name] ? [dict get $side $name] : "none"}]
+    set ok 0
+    if {$where eq "west"} {
+      set ok [expr {[llength $shapes] == 1 && $layer in {M4 M6} && $x0 == 0
+                    && ($y0 + $y1) % 2 == 0 && [info exists tracks($layer,[expr {($y0 + $y1) / 2}])]}]
+    } elseif {$where eq "north"} {
+      set ok [expr {[llength $shapes] == 1 && $layer eq "M5" && $y1 == $height
+                    && ($x0 + $x1) % 2 == 0 && [info exists tracks($layer,[expr {($x0 + $x1) / 2}])]}]
+    }
+    dict incr edge $where
+    if {!$ok} {
+      lappend off "$name $layer [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]"
+    }
+  }
+  judge [expr {![llength $moved]}] \
+    "LEF pin shapes equal the routed database's ([llength $moved] differ[expr {[llength $moved] ? ": [sample $moved]" : ""}])"
+  judge [expr {![llength $off]}] \
+    "[dict get $edge west] west pins on M4 or M6 at the west edge and [dict get $edge north] north pins on M5 at the north edge,\
+     centres on the routed database's tracks of their layer ([llength $off] off[expr {[llength $off] ? ": [sample $off]" : ""}])"
+
+  # supplies on M9 only
+  set found {}
+  foreach mterm $supplies {
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    lappend found "[$mterm getName] [$mterm getSigType] [lsort -unique $layers]"
+  }
+  judge [expr {[lsort $found] eq {{VDD POWER M9} {VSS GROUND M9}}}] "LEF supply pins: [join [lsort $found] {, }] (VDD and VSS on M9)"
+
+  # obstructions: every layer's rectangles must cover the outline, checked on the grid of their edges
+  set open {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set boxes {}
+    set xs [list 0 $width]
+    set ys [list 0 $height]
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend xs [expr {max(0, min($width, [$box xMin]))}] [expr {max(0, min($width, [$box xMax]))}]
+        lappend ys [expr {max(0, min($height, [$box yMin]))}] [expr {max(0, min($height, [$box yMax]))}]
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set covered 1
+    for {set i 1} {$i < [llength $xs] && $covered} {incr i} {
+      set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+      for {set j 1} {$j < [llength $ys] && $covered} {incr j} {
+        set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+        set covered 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set covered 1
+            break
+          }
+        }
+      }
+    }
+    if {!$covered} {
+      lappend open $layer
+    }
+  }
+  judge [expr {![llength $open]}] \
+    "LEF obstructions cover the outline on M1 to M7[expr {[llength $open] ? ", except on [join $open { }]" : ""}]"
+}
+
+# Liberty reader: groups, simple and complex attributes, one a line, as write_timing_model writes them;
+# any other line is counted as unread
+proc read_view {path {header_only 0}} {
+  array set view {unread 0}
+  set stack {}
+  set pin ""
+  set bus ""
+  set type ""
+  set arc ""
+  set table ""
+  set channel [open $path rb]
+  if {[string match *.gz $path]} {
+    zlib push gunzip $channel
+  }
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{\s*$} $line -> group name]} {
+      if {$header_only && $group eq "cell"} {
+        break
+      }
+      switch $group {
+        pin { set pin $name; lappend view(pins) $name }
+        bus { set bus $name; lappend view(buses) $name }
+        type { set type $name }
+        timing { set arc [dict create timing_type {} related_pin {}] }
+        default { if {$arc ne ""} { set table $group } }
+      }
+      lappend stack $group
+      continue
+    }
+    if {[regexp {^\s*\}\s*$} $line]} {
+      switch [lindex $stack end] {
+        pin { set pin "" }
+        bus { set bus "" }
+        type { set type "" }
+        timing { lappend view(arcs,$pin) [list [dict get $arc timing_type] [dict get $arc related_pin]]; set arc "" }
+        default { set table "" }
+      }
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$} $line -> key value]} {
+      if {$arc ne ""} {
+        dict set arc $key $value
+      } elseif {$pin ne ""} {
+        set view($key,$pin) $value
+      } elseif {$bus ne ""} {
+        set view(bus_$key,$bus) $value
+      } elseif {$type ne ""} {
+        set view($key,$type) $value
+      } elseif {[llength $stack] == 1} {
+        set view($key) $value
+      }
+      continue
+    }
+    if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> key value]} {
+      if {$table ne ""} {
+        set view($table,$key,$pin) [split [string map {\" "" " " ""} $value] ,]
+      } elseif {[llength $stack] == 1} {
+        set view($key) [string map {\" "" " " ""} $value]
+      }
+      continue
+    }
+    incr view(unread)
+  }
+  close $channel
+  return [array get view]
+}
+
+# linear interpolation between two load points is off by at most a quarter of the step times the change of slope
+# across it, taken from the neighbouring steps; loads are the SDC's and the pin's own capacitance added
+proc interpolation_bound {view pin load} {
+  set bound 0.0
+  foreach table {cell_rise cell_fall} {
+    if {![dict exists $view $table,index_1,$pin] || ![dict exists $view $table,values,$pin]} {
+      return Inf
+    }
+    set index [dict get $view $table,index_1,$pin]
+    set values [dict get $view $table,values,$pin]
+    set slopes {}
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      lappend slopes [expr {([lindex $values $i] - [lindex $values $i-1]) / ([lindex $index $i] - [lindex $index $i-1])}]
+    }
+    foreach point [list $load [expr {$load + [attribute $view capacitance,$pin]}]] {
+      if {$point < [lindex $index 0] || $point > [lindex $index end]} {
+        return Inf
+      }
+      for {set i 1} {$point > [lindex $index $i]} {incr i} {}
+      set near [lrange $slopes [expr {max(0, $i - 2)}] $i]
+      set step [expr {[lindex $index $i] - [lindex $index $i-1]}]
+      set bound [expr {max($bound, $step * ([tcl::mathfunc::max {*}$near] - [tcl::mathfunc::min {*}$near]) / 4)}]
+    }
+  }
+  return $bound
+}
+
+proc attribute {view key} {
+  return [expr {[dict exists $view $key] ? [dict get $view $key] : ""}]
+}
+
+set liberty {}
+foreach {mode corner} {func slow func fast shift slow shift fast} {
+  set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
+  lappend liberty [list $mode $corner $name]
+}
+
+if {"liberty" in $checks || "timing" in $checks} {
+  foreach entry $liberty {
+    lassign $entry mode corner name
+    set path $views/$name.lib
+    if {[catch {set view($name) [read_view $path]} error]} {
+      judge 0 "$name.lib cannot be read: $error"
+      set view($name) {}
+    }
+  }
+}
+
+if {"liberty" in $checks} {
+  foreach entry $liberty {
+    lassign $entry mode corner name
+    if {![dict size $view($name)]} {
+      continue
+    }
+    set lib $view($name)
+    set process [dict get {slow SS fast FF} $corner]
+    set kit [read_view $cells/asap7sc7p5t_INVBUF_LVT_${process}_nldm_220122.lib.gz 1]
+    judge [expr {[dict get $lib unread] == 0}] "$name.lib: [dict get $lib unread] lines not read"
+
+    # units and operating point of the kit's library of the corner
+    set same 1
+    set found {}
+    foreach key {time_unit capacitive_load_unit nom_voltage nom_temperature} {
+      set own [attribute $lib $key]
+      set theirs [attribute $kit $key]
+      if {$own eq ""} {
+        set same 0
+      } elseif {[string is double -strict $own] && [string is double -strict $theirs]} {
+        set same [expr {$same && $own == $theirs}]
+      } else {
+        set same [expr {$same && [string tolower $own] eq [string tolower $theirs]}]
+      }
+      lappend found "$key $own"
+    }
+    judge $same "$name.lib: [join $found {, }] (the kit's $process library: [join [lmap key {time_unit capacitive_load_unit nom_voltage nom_temperature} {attribute $kit $key}] {, }])"
+
+    # ports, directions and bus widths against the netlist
+    set pins [attribute $lib pins]
+    set buses [attribute $lib buses]
+    set wrong {}
+    dict for {port form} $ports {
+      lassign $form direction msb lsb
+      if {$msb eq ""} {
+        if {$port ni $pins || [attribute $lib direction,$port] ne $direction} {
+          lappend wrong $port
+        }
+        continue
+      }
+      set type [attribute $lib bus_bus_type,$port]
+      if {$port ni $buses || [attribute $lib bus_direction,$port] ne $direction
+          || [attribute $lib bit_width,$type] ne [expr {abs($msb - $lsb) + 1}]
+          || [attribute $lib bit_from,$type] ne $msb || [attribute $lib bit_to,$type] ne $lsb} {
+        lappend wrong "$port\[$msb:$lsb\]"
+        continue
+      }
+      for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        if {"$port\[$bit\]" ni $pins || [attribute $lib direction,$port\[$bit\]] ne $direction} {
+          lappend wrong "$port\[$bit\]"
+        }
+      }
+    }
+    set others {}
+    foreach pin $pins {
+      if {![dict exists $bits $pin]} {
+        lappend others $pin
+      }
+    }
+    set supplies_only [expr {[lsort $others] eq {VDD VSS} && ![dict exists $lib arcs,VDD] && ![dict exists $lib arcs,VSS]}]
+    judge [expr {![llength $wrong] && ($supplies_only || ![llength $others])}] \
+      "$name.lib: [dict size $ports] netlist ports with their directions and bus widths\
+       ([llength $wrong] missing or different[expr {[llength $wrong] ? ": [sample $wrong]" : ""}];\
+       other pins: [expr {[llength $others] ? [sample $others] : "none"}][expr {$supplies_only ? ", supplies without arcs" : ""}])"
+    judge [expr {"clk" in $pins && [attribute $lib clock,clk] eq "true" && [attribute $lib direction,clk] eq "input"}] "$name.lib: clk is the clock pin"
+
+    # arcs: setup and hold on every input the mode times, clock to output on every output, all from clk
+    set held [held_inputs $mode]
+    set short {}
+    set counted {inputs 0 outputs 0}
+    dict for {bit direction} $bits {
+      if {$bit eq "clk" || $bit in $held} {
+        continue
+      }
+      set arcs [attribute $lib arcs,$bit]
+      set need [expr {$direction eq "input" ? {{setup_rising clk} {hold_rising clk}} : {{rising_edge clk}}}]
+      dict incr counted ${direction}s
+      foreach arc $need {
+        if {$arc ni $arcs} {
+          lappend short "$bit [lindex $arc 0]"
+        }
+      }
+    }
+    judge [expr {![llength $short]}] \
+      "$name.lib: setup and hold arcs on [dict get $counted inputs] inputs and clock-to-output arcs on [dict get $counted outputs] outputs,\
+       all from clk[expr {[llength $held] ? ", [join $held { }] held by the mode's case analysis" : ""}] ([llength $short] missing[expr {[llength $short] ? ": [sample $short]" : ""}])"
+  }
+}
+
+# timing: each view as a one-cell design against the routed block, both under the mode's SDC
+# with ideal input drivers, one session each
+proc session {design mode corner output} {
+  set ::env(PORT_SLACKS) [list $design $mode $corner $output]
+  set tool [expr {$design eq "block" ? [list openroad -exit -no_init -threads $::threads] : [list sta -no_init -exit]}]
+  set start [clock seconds]
+  file delete $output
+  set failed [catch {exec {*}$tool flow/check_views.tcl >& $output.log} error]
+  unset ::env(PORT_SLACKS)
+  if {$failed || ![file exists $output]} {
+    return [list 0 "$design session for $mode $corner failed, log in $output.log"]
+  }
+  set slacks {}
+  set channel [open $output]
+  while {[gets $channel line] >= 0} {
+    dict set slacks [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return [list 1 $slacks [expr {[clock seconds] - $start}]]
+}
+
+if {"timing" in $checks} {
+  set channel [open $work/rate_est_top.v w]
+  puts $channel "module rate_est_top ([join [dict keys $ports] {, }]);"
+  set connections {}
+  dict for {port form} $ports {
+    lassign $form direction msb lsb
+    puts $channel "  $direction [expr {$msb eq "" ? "" : "\[$msb:$lsb\] "}]$port;"
+    lappend connections ".$port\($port\)"
+  }
+  puts $channel "  rate_est u_rate_est ([join $connections {, }]);"
+  puts $channel "endmodule"
+  close $channel
+
+  foreach entry $liberty {
+    lassign $entry mode corner name
+    set block_run [session block $mode $corner $work/block_${mode}_$corner.txt]
+    set model_run [session $views/$name.lib $mode $corner $work/model_${mode}_$corner.txt]
+    if {![lindex $block_run 0] || ![lindex $model_run 0]} {
+      judge 0 "$name.lib against the routed block: [lindex $block_run 1] [lindex $model_run 1]"
+      continue
+    }
+    set block_slacks [lindex $block_run 1]
+    set model_slacks [lindex $model_run 1]
+    lassign [dict get $block_slacks reference] block_late block_early
+    lassign [dict get $model_slacks reference] model_late model_early
+
+    # the block's budgets start at its reference register, the model's at the clk pin
+    set beyond {}
+    set one_sided {}
+    set untimed {}
+    set worst {setup {0 none 0} hold {0 none 0}}
+    set widest 0.0
+    dict for {bit direction} $bits {
+      if {$bit eq "clk"} {
+        continue
+      }
+      if {![dict exists $block_slacks $bit] || ![dict exists $model_slacks $bit]} {
+        lappend one_sided "$bit (missing)"
+        continue
+      }
+      lassign [dict get $block_slacks $bit] - block_setup block_hold
+      lassign [dict get $model_slacks $bit] - model_setup model_hold load
+      if {"INF" in [list $block_setup $block_hold $model_setup $model_hold]} {
+        if {$block_setup ne $model_setup || $block_hold ne $model_hold} {
+          lappend one_sided "$bit ([expr {"INF" in [list $block_setup $block_hold] ? "block" : "model"}] untimed)"
+        } else {
+          lappend untimed $bit
+        }
+        continue
+      }
+      set sign [expr {$direction eq "input" ? -1 : 1}]
+      set setup [expr {$block_setup - $model_setup - $sign * ($block_late - $model_late)}]
+      set hold [expr {$block_hold - $model_hold + $sign * ($block_early - $model_early)}]
+
+      # inputs are scalar checks at zero input slew in both, so only the printed digits differ
+      set bound 0.01
+      if {$direction eq "output"} {
+        set bound [expr {$bound + [interpolation_bound $view($name) $bit $load]}]
+        set widest [expr {max($widest, $bound)}]
+      }
+      foreach check {setup hold} {
+        set difference [set $check]
+        if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
+          dict set worst $check [list $difference $bit $bound]
+        }
+        if {abs($difference) > $bound} {
+          lappend beyond [list [expr {abs($difference)}] [format "%s %s %+.2f" $bit $check $difference]]
+        }
+      }
+    }
+    set text {}
+    foreach check {setup hold} {
+      lassign [dict get $worst $check] difference bit bound
+      lappend text [format "worst %s difference %+.2f ps at %s (bound %.2f)" $check $difference $bit $bound]
+    }
+    set beyond [lmap item [lsort -real -decreasing -index 0 $beyond] {lindex $item 1}]
+    judge [expr {![llength $beyond] && ![llength $one_sided]}] \
+      "$name.lib against the routed block, $mode $corner: [join $text {, }];\
+       output bounds up to [format %.2f $widest] ps; reference [format %.1f $block_late] and [format %.1f $block_early] ps late and early;\
+       [llength $one_sided] ports timed in one session only[expr {[llength $one_sided] ? ": [sample $one_sided]" : ""}];\
+       [llength $beyond] port checks beyond their bound[expr {[llength $beyond] ? ", largest first: [sample $beyond]" : ""}];\
+       [llength $untimed] untimed in both[expr {[llength $untimed] ? ": [sample $untimed]" : ""}];\
+       sessions [lindex $block_run 2] and [lindex $model_run 2] s"
+  }
+}
+
+set channel [open $work/report.txt w]
+puts $channel [join $results "\n"]
+close $channel
+if {$failures} {
+  puts "views check: $failures of [llength $results] items failed"
+  foreach line $results {
+    if {[string match FAIL:* $line]} {
+      puts $line
+    }
+  }
+  exit 1
+}
+puts "views check: all [llength $results] items passed"
