@@ -602,9 +602,9 @@ if {"timing" in $checks} {
     judge [expr {![llength $beyond] && ![llength $one_sided]}] \
       "$name.lib against the routed block, $mode $corner: [join $text {, }];\
        output bounds up to [format %.2f $widest] ps; reference [format %.1f $block_late] and [format %.1f $block_early] ps late and early;\
-       [llength $one_sided] ports timed in one session only[expr {[llength $one_sided] ? ": [sample $one_sided]" : ""}];\
+       timed in one session only: [expr {[llength $one_sided] ? [sample $one_sided] : "none"}];\
        [llength $beyond] port checks beyond their bound[expr {[llength $beyond] ? ", largest first: [sample $beyond]" : ""}];\
-       [llength $untimed] untimed in both[expr {[llength $untimed] ? ": [sample $untimed]" : ""}];\
+       untimed in both: [expr {[llength $untimed] ? [sample $untimed] : "none"}];\
        sessions [lindex $block_run 2] and [lindex $model_run 2] s"
   }
 }
