@@ -183,14 +183,62 @@ A timing session of the routed block takes 90 to 134 s (reading the SPEF and
 the SDC's mean arrival are most of it), a session of a model under one
 second. The sessions run one after another and take at most 1.7 GB.
 
+Nominal comparison
+------------------
+
+write_timing_model writes nominal arcs, without the SDC's derates, so the
+timing item now times the block and each model with the derates skipped
+while the SDC is read, and a second block session with the derates gives the
+model's optimism as ``info:`` lines. Setting or removing a derate after a
+first timing update released the case analysis on ``scan_en`` in OpenSTA, so
+the derated timing needs a session of its own. Each view takes 112 s and
+116 s of block sessions and 1 s of model session at 2 threads. The first
+view's lines::
+
+   FAIL: rate_est_slow.lib against the routed block without derates, func slow:
+     worst setup difference -2.25 ps at bv_ready (bound 0.84), worst hold
+     difference -28.31 ps at scan_out[6] (bound 0.75); output bounds up to
+     2.48 ps; reference 291.1 and 277.7 ps late and early ...
+   info: ... func slow, worst optimism: input setup -28.6 ps at res_color_ready,
+     input hold -22.6 ps at pal_color_b[68], output hold -51.2 ps at scan_out[6]
+   info: ... worst port of each group: map_ -30.2 ps at map_ready hold, pal_
+     -31.4 ps at pal_ready hold, bv_ -32.2 ps at bv_ready hold, res_ -36.2 ps at
+     res_color_cost[3] hold, reg_ -38.0 ps at reg_rdata[8] hold, scan_ -51.2 ps
+     at scan_out[6] hold
+
+Every input agrees within 0.11 ps (-0.105 ps of setup at ``bv_valid``, hold
+to 0.000 ps). Every output's hold misses, by up to 28.31 ps, and 61 outputs'
+setup by up to 2.25 ps.
+
+The output hold differences are real. The kit's Liberty gives every input
+pin a rise and fall capacitance range (BUFx12 pin A from 0.869 to 1.162 fF),
+and OpenSTA times early paths at the low end of the range and late paths at
+the high end, so the block's nets are lighter for hold than for setup even
+with no derate. The clk port net carries 19.03 fF early and 19.62 fF late,
+and the 12,998 register clock pins arrive 6.7 to 14.9 ps later on the late
+side, 13.4 ps at the reference register (277.7 and 291.1 ps). At
+``scan_out[6]`` the launching register is clocked at 290.3 and 304.3 ps, its
+QN net carries 11.43 and 13.97 fF, and the falling output arrives at 458.2 ps
+early and 486.8 ps late. The model's one clock-to-output table gives
+486.5 ps at the same load, from the late paths. With the capacitance ranges
+removed from scratch copies of the kit's SS libraries, the clock spread is
+0 at every register, ``scan_out[6]`` arrives at 486.78 ps on both sides, and
+the worst output hold difference is +2.07 ps (``bv_ready``). The output
+setup difference (-2.25 ps at ``bv_ready``, whose model table gives
+399.09 ps at 7.67 fF against the block's 401.34 ps) did not change, so it has
+another cause, not found.
+
+The new rule was not rerun on the bad inputs above. It fails on the good
+views, on the output items.
+
 Not done
 --------
 
-``make views`` was not run, so its new stages and the stage of the check
-have not been run through make. The models were not corrected: the setup and
-hold arcs would need the block's derated margins, and the outputs an early
-clock-to-output table, which write_timing_model does not write. Until then
-``make views``, and with it ``make signoff``, fails on the timing item. The
+``make views`` had not been run through make when this record was written.
+The models were not corrected: the outputs would need an early
+clock-to-output table or a second, early library, which write_timing_model
+does not write, and the inputs the block's derated margins. The 0.11 ps
+input bound is the largest measured difference, not a derived figure. The
 Liberty views declare VDD and VSS as input pins rather than as supply pins,
 and the abstract blocks M8 and M9 over the whole outline, its own supply
 pins included. Neither is judged by the check.
