@@ -805,6 +805,18 @@ deriving it from the synthesized area. The sign-off limits hold the die area
 as a goal of 33,828 to 33,829 um2. A later RTL change reopens the freeze and
 is stated here with its new figures.
 
+Build repeatability
+===================
+
+Two builds of the same commit at the same ``NUM_THREADS`` give identical
+databases through route, bit for bit (run record 14). optimize_mirroring is
+the one step found to differ between builds when it runs in the session that
+placed or repaired the cells, by one mirrored cell in about 30,000, while
+every run of it on a database read afresh gave the same result. Both stages
+that mirror (placement and the clock tree stage) therefore write their
+database before legalization and legalize and mirror in a new session. A
+build at another thread count is not expected to repeat.
+
 Hand-off views
 ==============
 
