@@ -858,7 +858,7 @@ or is timed under, and the corner is the Liberty corner of its session.
        the outline
      - both
      - none
-     - LEF items
+     - LEF items, and the pin order in the floorplan check
    * - rate_est.v
      - netlist without fill, tap and decap cells
      - both

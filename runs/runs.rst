@@ -101,6 +101,26 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 12,352
+   * - 14 repeatable build, two clean clones
+     - acf0cff
+     - 3
+     - route, twice
+     - +17.4 (flow extraction)
+     - 0
+     - +2.5 (flow extraction)
+     - 0
+     - 0 router violations; databases identical
+     - not measured
+   * - 15 release 1.0
+     - 288f38c
+     - 3
+     - GDS, whole sign-off run, views
+     - +17.4 (sign-off, func SS)
+     - 0
+     - +3.8 (sign-off, SS), +6.7 (FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 12,352
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um
