@@ -219,3 +219,33 @@ in the same form.
        mutants use. Mutants 30 of 30 and 20 of 20 in control are caught,
        and the mutant fails both runs at edge 13.
      - ``bench run mixed``, ``bench run reset`` (extra bench)
+   * - L3
+     - The comment on the ``eco`` target said that the stage routes again
+       only the nets it touched, while the stage destroys every signal wire
+       and routes the block again after any change.
+     - low
+     - The comment states what the stage does.
+     - Makefile
+   * - L4
+     - CI took about 28 minutes against the aim of 20, of which the
+       placement stage took 27 minutes in one run, 21 of them in the
+       global placer's timing-driven mode.
+     - low
+     - CI places without the timing-driven mode (``CI_PLACEMENT``, which
+       the placement stage counts as an input, so a CI placement is never
+       taken for the flow's). Every check of the CI list still runs. A
+       clean clone of 288f38c passed CI in 1,022 s.
+     - run record 15
+   * - L5
+     - Run 10's hand-off views were written with the driving cell of the
+       SDC in every Liberty arc (``set_drive 0`` left it in place) and
+       the SDC's loads added to the output tables, and its abstract left
+       the south 0.3 um and east 1.1 um of the outline unblocked. Nothing
+       read the views.
+     - high
+     - The views are written with ``set_driving_cell`` and ``set_load``
+       skipped and an M1 obstruction over the die, and ``make views`` runs
+       the view check. The check finds the models nominal and their output
+       hold optimistic by up to 28.4 ps at SS, which stays open in the
+       pending list.
+     - view check, run records 11 and 15
