@@ -227,9 +227,9 @@ in the same form.
      - The comment states what the stage does.
      - Makefile
    * - L4
-     - CI took about 28 minutes against the aim of 20, of which the
-       placement stage took 27 minutes in one run, 21 of them in the
-       global placer's timing-driven mode.
+     - CI took 2,227 s at its last landing against the aim of 20 minutes.
+       The placement stage took 27 minutes of a local CI run, and the
+       global placer's timing-driven mode 21 of them.
      - low
      - CI places without the timing-driven mode (``CI_PLACEMENT``, which
        the placement stage counts as an input, so a CI placement is never
