@@ -13,15 +13,15 @@ which carries every data port. The register port, the reset, scan and the
 clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
-The figures below were measured on builds of the flow that are recorded
-in the run table, and each table names its run in its title. Figures that
-rest on the SRAM views are estimates, because those views are typical
-only (see Hand-off views).
+The figures below were measured on the release run (run 15, commit
+288f38c), which was built from a clean clone of that commit, and each table
+names its run in its title. Figures that rest on the SRAM views are
+estimates, because those views are typical only (see Hand-off views).
 
 Placement
 =========
 
-.. list-table:: Outline, run 10 (commit be77ab9)
+.. list-table:: Outline, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 30 70
 
@@ -48,7 +48,7 @@ to keep them on the chip's tracks.
 Pins
 ----
 
-.. list-table:: Signal pins, run 10 (commit be77ab9)
+.. list-table:: Signal pins, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 10 8 22 24 18 18
 
@@ -62,7 +62,7 @@ Pins
      - 883
      - M4 and M6 in turn, M4 at the south end
      - 0.4 x 0.024 on M4, 0.4 x 0.032 on M6, from x = 0
-     - 0.204 to 0.308, and 0.48 to 0.53 on one layer
+     - 0.204 to 0.308, and 0.448 to 0.528 on one layer
      - y = 1.212 to 223.980
    * - north
      - 98
@@ -89,14 +89,13 @@ keep the kit's spacing from them, end-of-line rules included.
 Keep-outs
 ---------
 
-The abstract view blocks M1 to M9 over the rectangle from x = 0 to
-149.094 um and y = 0.301 to 225.261 um, apart from the M9 supply straps.
-The obstruction thus reaches the west and north edges and leaves 0.301 um
-open along the south edge and 1.080 um along the east edge. The chip's
-router keeps the kit's spacing to it by itself. The table gives the block's
-nearest shapes to each edge and what the chip must leave there.
+The abstract view blocks M1 to M9 over the whole outline, from x = 0 to
+150.174 um and y = 0 to 225.261 um. The M9 obstruction also covers the
+block's own supply pins. The chip's router keeps the kit's spacing to the
+obstruction by itself. The table gives the block's nearest shapes to each
+edge and what the chip must leave there.
 
-.. list-table:: Edges of the block, run 10 (commit be77ab9)
+.. list-table:: Edges of the block, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 10 50 40
 
@@ -133,7 +132,7 @@ registers with no useful skew. Each SRAM clock pin has a leaf buffer of
 its own, a copy of the one that drives the nearest register, on the same
 parent net. The SRAMs are clocked about 20 ps after the register mean.
 
-.. list-table:: Clock arrival from the ``clk`` pin (ps), run 10 (commit be77ab9)
+.. list-table:: Clock arrival from the ``clk`` pin (ps), run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 8 12 10 10 10 10 10 10 10 10
 
@@ -149,65 +148,66 @@ parent net. The SRAMs are clocked about 20 ps after the register mean.
      - SRAM clock pins, mean
    * - SS
      - ideal
-     - 267.3
-     - 284.7
-     - 309.5
-     - 42.2
-     - 269.2
-     - 277.7
-     - 297.8
+     - 268.2
+     - 284.9
+     - 309.8
+     - 41.6
+     - 268.8
+     - 277.6
+     - 297.3
      - 305.7
    * - SS
      - BUFx2
-     - 325.2
-     - 342.9
-     - 368.8
-     - 43.6
+     - 326.5
+     - 343.5
+     - 369.4
+     - 42.9
      - 328.4
-     - 336.9
-     - 356.0
-     - 364.7
+     - 337.3
+     - 356.1
+     - 365.1
    * - FF
      - ideal
-     - 167.7
-     - 181.1
-     - 205.3
-     - 37.6
+     - 168.8
+     - 181.4
+     - 205.6
+     - 36.8
      - 172.5
      - 179.3
-     - 197.4
-     - 198.8
+     - 197.2
+     - 198.9
    * - FF
      - BUFx2
-     - 188.4
-     - 201.6
-     - 225.6
-     - 37.2
-     - 192.8
-     - 199.6
-     - 217.7
-     - 219.2
+     - 189.5
+     - 202.0
+     - 226.0
+     - 36.5
+     - 192.9
+     - 199.7
+     - 217.6
+     - 219.4
 
 Each arrival is the mean of the early and the late arrival with 5% OCV, on
 the final parasitics, with one corner loaded in each session. The BUFx2
 rows are the conditions of sign-off, whose constraints drive every input
 with ``BUFx2_ASAP7_75t_L``. The ideal rows take that driver away and are
 what a strong chip driver sees. The 1,626 port registers (those within one
-stage of a port) lie within 14.5 ps (SS) and 16.1 ps (FF) of the mean of
+stage of a port) lie within 15.0 ps (SS) and 15.6 ps (FF) of the mean of
 all registers as signed off, inside the sign-off window of 44.4 ps. At TT
-the mean is 219.3 ps with an ideal driver and 251.9 ps as signed off.
+the mean is 219.5 ps with an ideal driver and 252.3 ps as signed off.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
-take the ``clk`` pin as a sink 284.7 ps (SS) and 181.1 ps (FF) deep, plus
-the delay of its own driver into the pin (19.6 fF at SS), and balance it
+take the ``clk`` pin as a sink 284.9 ps (SS) and 181.4 ps (FF) deep, plus
+the delay of its own driver into the pin (19.8 fF at SS), and balance it
 against the registers of mode decision and of the control hub that
 exchange data with the block. Skew between the two sides is not in the
 slack figures below and comes off them. A late block clock takes hold
 slack from the inputs and setup slack from the outputs, and an early one
-the reverse. Note that the Liberty views carry the insertion delay of the
-BUFx2 conditions (see What was not checked), so the ideal rows are the
-figures to balance against.
+the reverse. The Liberty views are written without the constraints'
+driver, so their clock-tree arcs belong with the ideal rows
+(``rate_est_slow.lib`` gives 262.3 ps to the earliest and 324.7 ps to the
+latest clock pin, rising and without derates).
 
 ``rst_n`` is on the north edge beside ``clk``. It is synchronous to
 ``clk``, active low and registered on entry. It is timed as a data input
@@ -233,7 +233,7 @@ output pin into a mode-decision register, and at most 490 ps each way on
 the north pins, in ``func``. The slack is what is left inside the block
 beyond its budget.
 
-.. list-table:: Port slack in ``func`` (ps), run 10 (commit be77ab9)
+.. list-table:: Port slack in ``func`` (ps), run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -244,76 +244,76 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 350 in
-     - 251.7
-     - 51.7
-     - 20.8
+     - 252.0
+     - 51.5
+     - 21.0
    * - ``pal_*`` inputs
      - 350 in
-     - 183.1
-     - 53.8
-     - 20.3
+     - 182.3
+     - 52.7
+     - 20.4
    * - ``bv_*`` inputs
      - 350 in
-     - 194.1
-     - 47.0
-     - 15.8
+     - 193.4
+     - 46.5
+     - 15.5
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 350 in
-     - 117.8
-     - 44.2
-     - 16.7
+     - 116.8
+     - 42.7
+     - 16.0
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 400 out
-     - 344.5
-     - 68.6
-     - 32.0
+     - 345.1
+     - 68.7
+     - 31.5
    * - ``res_map_*`` outputs
      - 400 out
-     - 327.6
-     - 82.9
-     - 39.7
+     - 327.8
+     - 83.4
+     - 39.4
    * - ``res_color_*`` outputs
      - 400 out
-     - 330.6
-     - 87.1
-     - 44.3
+     - 333.8
+     - 87.0
+     - 43.5
    * - ``res_bv_*`` outputs
      - 400 out
-     - 321.3
-     - 82.7
-     - 39.8
+     - 321.0
+     - 83.3
+     - 39.6
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 490 in
-     - 99.7
-     - 43.0
-     - 22.2
+     - 99.3
+     - 42.8
+     - 22.5
    * - ``reg_ack``, ``reg_rdata``
      - 490 out
-     - 165.5
-     - 98.9
-     - 53.6
+     - 164.3
+     - 99.0
+     - 53.0
    * - ``rst_n``
      - 490 in
-     - 171.3
-     - 45.8
-     - 31.0
+     - 168.8
+     - 46.6
+     - 32.3
    * - ``scan_in``
      - 490 in
-     - 113.1
-     - 4.9
-     - 7.1
+     - 111.2
+     - 3.8
+     - 6.7
    * - ``scan_out``
      - 490 out
-     - 146.4
-     - 101.5
-     - 53.9
+     - 146.8
+     - 101.6
+     - 53.3
    * - ``scan_en``
      - held at 0
      - not timed
      - not timed
      - not timed
 
-.. list-table:: Port slack in ``shift`` (ps), run 10 (commit be77ab9)
+.. list-table:: Port slack in ``shift`` (ps), run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -324,82 +324,83 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 3,000 in
-     - 6,712.7
-     - 51.7
-     - 20.8
+     - 6,713.0
+     - 51.5
+     - 21.0
    * - ``pal_*`` inputs
      - 3,000 in
-     - 6,644.1
-     - 53.8
-     - 20.3
+     - 6,643.3
+     - 52.7
+     - 20.4
    * - ``bv_*`` inputs
      - 3,000 in
-     - 6,655.1
-     - 47.0
-     - 15.8
+     - 6,654.4
+     - 46.5
+     - 15.5
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 3,000 in
-     - 6,578.8
-     - 44.2
-     - 16.7
+     - 6,577.8
+     - 42.7
+     - 16.0
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 3,000 out
-     - 6,843.6
+     - 6,844.3
      - 76.4
-     - 36.3
+     - 35.8
    * - ``res_map_*`` outputs
      - 3,000 out
-     - 6,832.9
-     - 87.2
-     - 42.2
+     - 6,833.1
+     - 87.7
+     - 41.8
    * - ``res_color_*`` outputs
      - 3,000 out
-     - 6,835.9
-     - 91.3
-     - 46.7
+     - 6,839.1
+     - 91.2
+     - 46.0
    * - ``res_bv_*`` outputs
      - 3,000 out
-     - 6,818.3
-     - 87.0
-     - 42.3
+     - 6,817.9
+     - 87.6
+     - 42.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 3,000 in
-     - 6,700.7
-     - 43.0
-     - 22.2
+     - 6,700.3
+     - 42.8
+     - 22.5
    * - ``reg_ack``, ``reg_rdata``
      - 3,000 out
-     - 6,766.5
-     - 98.9
-     - 53.6
+     - 6,765.3
+     - 99.0
+     - 53.0
    * - ``rst_n``
      - 3,000 in
-     - 6,772.3
-     - 45.8
-     - 31.0
+     - 6,769.8
+     - 46.6
+     - 32.3
    * - ``scan_en``
      - 3,000 in
-     - 4,310.7
-     - 96.7
-     - 42.4
+     - 4,319.2
+     - 96.6
+     - 42.8
    * - ``scan_in``
      - 3,000 in
-     - 6,714.1
-     - 4.9
-     - 7.1
+     - 6,712.2
+     - 3.8
+     - 6.7
    * - ``scan_out``
      - 3,000 out
-     - 6,747.4
-     - 101.5
-     - 53.9
+     - 6,747.8
+     - 101.6
+     - 53.3
 
-The slacks were read with OpenSTA from the routed database of run 10, its
+The slacks were read with OpenSTA from the routed database of run 15, its
 final parasitics and the committed constraints of each mode, one corner a
-session. The same sessions give the worst slacks of the sign-off run for
-the whole block (setup +16.7 ps at SS, hold +4.9 ps at SS and +6.5 ps at
-FF). The thinnest margin at a port is the hold of ``scan_in[2]`` into its
-chain's first flip-flop (4.9 ps), and the west inputs keep 15.8 to
-20.8 ps of hold at FF. A chip register that drives the block must not be
+session. The same sessions give the worst slacks of the whole block
+(setup +17.4 ps at SS, hold +3.8 ps at SS and +6.7 ps at FF), as
+does the sign-off report of run 15.
+The thinnest margin at a port is the hold of ``scan_in[2]`` into its
+chain's first flip-flop (3.8 ps at SS, 6.7 ps at FF), and the west inputs
+keep 15.5 to 21.0 ps of hold at FF. A chip register that drives the block must not be
 clocked earlier than the block's register mean by more than these.
 
 Every west output leaves a register in the port strip, and every west
@@ -412,7 +413,7 @@ there.
 Power
 =====
 
-.. list-table:: Supply pins, run 10 (commit be77ab9)
+.. list-table:: Supply pins, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 10 10 12 10 34 24
 
@@ -443,7 +444,7 @@ supply pins. The chip connects to the M9 straps along their length, from
 the Pad layer or with its own M9 straps laid over them at the same x. It
 runs no M8 and no other M9 over the block.
 
-.. list-table:: Power at TT (0.7 V) on the workload, run 10 (commit be77ab9)
+.. list-table:: Power at TT (0.7 V) on the workload, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 60 40
 
@@ -471,7 +472,7 @@ leaves glitch power out. The power is an estimate, because the SRAM views
 are typical only and the SRAMs carry the specification's full-rate allowance
 (section Power grid) on top of the power of their views.
 
-.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 10 (commit be77ab9)
+.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 10 22 38 30
 
@@ -505,7 +506,7 @@ constraints hold it at 0 there and never time it at speed. Because
 ``scan_en`` is timed only against the 10 ns shift clock, a capture
 launched from the last shift edge at speed is not supported.
 
-.. list-table:: Scan chains, run 10 (commit be77ab9)
+.. list-table:: Scan chains, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 15 20 20 20 25
 
@@ -570,9 +571,10 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the database that sign-off judged
-and the flow's final parasitics.
+and the flow's final parasitics, and then reads them back with the view
+check.
 
-.. list-table:: Hand-off views, run 10 (commit be77ab9)
+.. list-table:: Hand-off views, run 15 (commit 288f38c)
    :header-rows: 1
    :widths: 24 18 38 20
 
@@ -583,20 +585,22 @@ and the flow's final parasitics.
    * - ``rate_est_slow.lib``
      - timing model
      - ``write_timing_model`` with the final SPEF and the ``func``
-       constraints, in a session that loads only the SS libraries
+       constraints, in a session that loads only the SS libraries, with the
+       constraints' ``set_driving_cell`` and ``set_load`` skipped
      - SS (0.63 V, 100 C), ``func``
    * - ``rate_est_fast.lib``
      - timing model
      - as above, with only the FF libraries
      - FF (0.77 V, 0 C), ``func``
    * - ``rate_est_shift_slow.lib``, ``rate_est_shift_fast.lib``
-     - timing model of scan shift, not written in run 10
+     - timing model of scan shift
      - as the functional views, with the ``shift`` constraints
      - SS and FF, ``shift``
    * - ``rate_est.lef``
      - abstract
-     - ``write_abstract_lef -bloat_occupied_layers``, with the signal
-       pins, the M9 supply pins and M1 to M9 blocked
+     - ``write_abstract_lef -bloat_occupied_layers`` after an M1
+       obstruction is added over the die, with the signal pins, the M9
+       supply pins and M1 to M9 blocked over the outline
      - every corner
    * - ``rate_est.v``
      - netlist
@@ -617,6 +621,10 @@ and the flow's final parasitics.
        empty cells
      - every corner
 
+The Liberty views have ideal input drivers and no output load of their
+own. The chip's timer adds its own driver at each input and its own load
+at each output.
+
 The SRAMs are the platform's ``fakeram7_256x32`` and ``fakeram7_128x64``.
 The kit has no layout for them, and the GDS holds their outlines only.
 Their timing views are typical only and carry a 10% derate in the constraints,
@@ -626,6 +634,134 @@ of the sign-off command (``at_mean_arrival``), which place each budget at
 the mean register clock arrival. They can therefore be read only where the
 sign-off command is installed and with the block's clock tree in place.
 
+View check
+----------
+
+The view check (specification, section View check) passes the abstract,
+the netlist, and the units, ports, clock pin and arcs of the four Liberty
+views. It fails the timing item of every Liberty view, and with it
+``make views``. Each view is timed as a one-cell design and compared with
+the routed block under the same mode and corner, both without the
+constraints' derates, because write_timing_model writes nominal arcs. The
+figures are the block's slack less the model's, so a negative figure means
+that the model is optimistic.
+
+.. list-table:: Models against the block without derates (ps), run 15 (commit 288f38c)
+   :header-rows: 1
+   :widths: 28 24 20 28
+
+   * - view
+     - inputs, setup and hold
+     - output setup, worst
+     - output hold, every output
+   * - ``rate_est_slow.lib``
+     - within 0.11
+     - -2.26 (``bv_ready``)
+     - -10.9 to -28.4 (``scan_out[6]``)
+   * - ``rate_est_fast.lib``
+     - within 0.05
+     - -2.03 (``bv_ready``)
+     - -6.0 to -16.0 (``scan_out[6]``)
+   * - ``rate_est_shift_slow.lib``
+     - within 0.11, except the setup of ``bv_valid`` (-0.16)
+     - -3.49 (``bv_ready``)
+     - -10.9 to -28.4 (``scan_out[6]``)
+   * - ``rate_est_shift_fast.lib``
+     - within 0.07
+     - -2.95 (``bv_ready``)
+     - -5.6 to -16.0 (``scan_out[6]``)
+
+The inputs agree with the block within 0.16 ps. The outputs do not,
+because the kit's Liberty gives every input pin a range of capacitance,
+and OpenSTA takes the low end for early paths and the high end for late
+ones. The block's early clock and data therefore arrive before its late
+ones even without derates (277.8 ps against 291.4 ps at the reference
+register at SS), while write_timing_model writes one clock-to-output table
+for each output, from the late paths. Output hold through the models is
+optimistic by the figures above. The cause of the output setup differences
+was not found.
+
+A chip that times the block through the models also loses the block's
+on-chip variation, since the chip's derate reaches the clock-to-output
+arcs but not the setup and hold arcs. The check's second session times
+the block with the constraints' derates. The model's optimism against it,
+on the model's nominal arcs, is the margin that the chip must add to each
+check.
+
+.. list-table:: Margin to add to the models, with the block's derates (ps), run 15 (commit 288f38c)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - view
+     - input setup
+     - input hold
+     - output hold
+   * - ``rate_est_slow.lib``
+     - 28.6 (``res_color_ready``)
+     - 22.6 (``pal_color_b[68]``)
+     - 51.2 (``scan_out[6]``)
+   * - ``rate_est_fast.lib``
+     - 17.1 (``res_color_ready``)
+     - 14.5 (``pal_cache[121]``)
+     - 29.9 (``scan_out[6]``)
+   * - ``rate_est_shift_slow.lib``
+     - 135.5 (``scan_en``)
+     - 22.8 (``scan_en``)
+     - 51.2 (``scan_out[6]``)
+   * - ``rate_est_shift_fast.lib``
+     - 79.6 (``scan_en``)
+     - 14.5 (``pal_cache[121]``)
+     - 29.9 (``scan_out[6]``)
+
+The largest margin of a port group is an output's hold, except for the
+scan ports in ``shift``, where it is the setup of ``scan_en``. The table
+gives it by group, with the port where it is reached.
+
+.. list-table:: Largest margin of each port group (ps), run 15 (commit 288f38c)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ports
+     - ``rate_est_slow.lib``
+     - ``rate_est_fast.lib``
+     - ``rate_est_shift_slow.lib``
+     - ``rate_est_shift_fast.lib``
+   * - ``map_*``
+     - 30.3 (``map_ready``)
+     - 17.7 (``map_ready``)
+     - 30.6 (``map_ready``)
+     - 17.8 (``map_ready``)
+   * - ``pal_*``
+     - 31.4 (``pal_ready``)
+     - 17.7 (``pal_ready``)
+     - 31.5 (``pal_ready``)
+     - 17.6 (``pal_ready``)
+   * - ``bv_*``
+     - 32.2 (``bv_ready``)
+     - 18.1 (``bv_ready``)
+     - 31.8 (``bv_ready``)
+     - 17.6 (``bv_ready``)
+   * - ``res_*``
+     - 36.2 (``res_bv_id[5]``)
+     - 20.6 (``res_color_cost[16]``)
+     - 36.4 (``res_bv_id[5]``)
+     - 20.6 (``res_color_cost[11]``)
+   * - ``reg_*``
+     - 38.2 (``reg_rdata[8]``)
+     - 21.7 (``reg_rdata[8]``)
+     - 38.2 (``reg_rdata[8]``)
+     - 21.7 (``reg_rdata[8]``)
+   * - ``scan_*``
+     - 51.2 (``scan_out[6]``)
+     - 29.9 (``scan_out[6]``)
+     - 135.5 (``scan_en`` setup)
+     - 79.6 (``scan_en`` setup)
+
+Output hold through the models is optimistic. The chip should therefore
+time the block flat, with ``rate_est.v`` and ``rate_est.spef``, for hold.
+Where it times the block through the Liberty views instead, it must add
+the margins above at the block's ports.
+
 What was not checked
 ====================
 
@@ -634,15 +770,12 @@ What was not checked
   mode decision's abstract.
 - No chip grid has been connected to the M9 straps. The IR drop assumes
   ideal supplies along their whole length.
-- The Liberty views were not compared with the timing of the layout. They
-  count the BUFx2 driving cell of the constraints into their arcs,
-  because ``set_drive 0`` does not remove a driving cell in OpenSTA. A
-  slow view written from the same database without the driving cell gives
-  the ``clk`` pin a clock-tree path of 261.4 to 324.4 ps in place of 318.6
-  to 384.3 ps, and the setup arcs of ``map_valid`` and ``reg_req`` are
-  53 ps and 49 ps larger (-94.5 and -150.6 ps in place of -148.0 and
-  -199.3 ps).
-- The shift-mode Liberty views were not among the views of run 10.
+- The Liberty models were not corrected after the view check. An early
+  clock-to-output table or a second, early library would be needed, and
+  write_timing_model writes neither.
+- The Liberty views declare VDD and VSS as input pins rather than supply
+  pins, and the abstract blocks M8 and M9 over the whole outline, the
+  block's own supply pins included. The view check judges neither.
 - Power was analysed at TT only. Power and leakage at SS and FF, and
   current density in the chip's grid, were not.
 - Timing of the block flat inside the chip was not run.
@@ -650,5 +783,6 @@ What was not checked
   them. LVS traced the metal to the cells' pins without extracting
   devices, since the kit has no LVS deck, and the kit has no antenna
   rules.
-- Run 10 was built from an empty build folder in a working tree, not from
-  a clean clone.
+- The input bound of the view check (0.11 ps) is the largest difference
+  measured on run 10's views, not a derived figure. On run 15 the setup of
+  ``bv_valid`` in ``shift`` at SS exceeds it by 0.05 ps.
