@@ -81,3 +81,12 @@ The detailed router's progress lines (violations after each pass) were equal
 in both logs. The route stage does not repeat exactly across thread counts,
 and no build at another count was compared. The release run (run 15) went
 on from rel, through the ECO stage and GDS, which twin did not run.
+
+Noticed and left alone
+----------------------
+
+cts_legalize.tcl writes 5_cts_clock.rpt in its new session before any
+parasitics are estimated, so that report now carries no wire load (a 202.2 ps
+mean at SS in the release run, against 343.5 ps once routed). No check reads
+it. Mending it changes an input of the clock tree stage, and with it every
+later database, so it waits for the next change to that stage.

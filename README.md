@@ -46,6 +46,7 @@ Known weaknesses and what was not done:
 - The walk clock gate check binds a probe inside the design, so it runs in an extra bench (runs `mixed` and `reset`). It alone catches the mutant of `u_counter.busy` stuck at 1 in the gate's enable.
 - The Liberty views declare VDD and VSS as input pins, the abstract blocks M8 and M9 over the whole outline, and the input bound of the view check (0.11 ps) is measured, not derived. The netlist bank access simulation has zero delays.
 - CI places without the global placer's timing-driven mode, so its placement is not the flow's.
+- The clock tree stage's clock report (5_cts_clock.rpt) is written before parasitics are estimated in its new session, so it carries no wire load. No check reads it.
 
 ## Use
 
