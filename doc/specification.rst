@@ -952,8 +952,9 @@ register's late arrival (input setup), plus its early arrival (input hold),
 plus its late arrival (output setup) or less its early arrival (output
 hold). A port fails when the two differ by more than its bound:
 
-- on inputs 0.11 ps, the largest difference measured on run 10's views.
-  It is not derived. A setup or hold arc is a scalar taken at zero input
+- on inputs 0.11 ps, the largest difference measured on run 10's ``func``
+  view at SS. It is not derived, and the ``shift`` view at SS of run 15
+  exceeds it by 0.05 ps (0.16 ps at ``bv_valid``). A setup or hold arc is a scalar taken at zero input
   slew, which is what both sessions apply.
 - on outputs 0.11 ps plus the interpolation error of the port's
   clock-to-output tables. Between load points x1 and x2 linear

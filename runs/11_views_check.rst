@@ -206,7 +206,7 @@ view's lines::
      res_color_cost[3] hold, reg_ -38.0 ps at reg_rdata[8] hold, scan_ -51.2 ps
      at scan_out[6] hold
 
-Every input agrees within 0.11 ps (-0.105 ps of setup at ``bv_valid``, hold
+In this view every input agrees within 0.11 ps (-0.105 ps of setup at ``bv_valid``, hold
 to 0.000 ps). Every output's hold misses, by up to 28.31 ps, and 61 outputs'
 setup by up to 2.25 ps.
 
