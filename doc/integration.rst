@@ -14,7 +14,8 @@ clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
 The figures below were measured on the release run (run 15, commit
-288f38c), which was built from a clean clone of that commit, and each table
+288f38c), which was built in a clean clone brought to that commit by
+stages (the run record gives the commit of each stage), and each table
 names its run in its title. Figures that rest on the SRAM views are
 estimates, because those views are typical only (see Hand-off views).
 
