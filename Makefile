@@ -56,13 +56,21 @@ final: eco
 	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
 
 # hand-off views: Liberty for each mode and corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS,
-# then the check of the views against the routed block
-VIEWS := $(addprefix $(BUILD)/views/,rate_est.lef rate_est.v rate_est_slow.lib rate_est_fast.lib rate_est_shift_slow.lib rate_est_shift_fast.lib rate_est_func.sdc rate_est_shift.sdc)
+# then the check of the views against the routed block; each late view has an early view for hold, written in a
+# session of its own from run-time copies of the kit's libraries at the low end of their pin capacitance ranges
+LIBERTY_VIEWS := rate_est_slow rate_est_fast rate_est_shift_slow rate_est_shift_fast
+VIEWS := $(addprefix $(BUILD)/views/,rate_est.lef rate_est.v $(addsuffix .lib,$(LIBERTY_VIEWS)) $(addsuffix _early.lib,$(LIBERTY_VIEWS)) rate_est_func.sdc rate_est_shift.sdc)
+EARLY_VIEW = VIEW_DELAY=early $(OPENROAD) flow/views.tcl && python3 flow/merge_early_view.py $(BUILD)/views/$(1).lib $(BUILD)/views_lowcap/$(1).lib $(BUILD)/views/$(1)_early.lib $(1)_early
 views: final
 	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/func.sdc,$(BUILD)/views/rate_est_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_shift_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/shift.sdc,$(BUILD)/views/rate_est_shift_slow.lib,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call stage,9_views_shift_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/shift.sdc,$(BUILD)/views/rate_est_shift_fast.lib,VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,9_views_early_libs,flow/early_libs.py,$(BUILD)/early_libs/FF/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib,python3 flow/early_libs.py $(FLOW_HOME)/platforms/asap7/lib/NLDM SS $(BUILD)/early_libs/SS && python3 flow/early_libs.py $(FLOW_HOME)/platforms/asap7/lib/NLDM FF $(BUILD)/early_libs/FF)
+	$(call stage,9_views_slow_early,$(BUILD)/9_views_early_libs.sha $(BUILD)/views/rate_est_slow.lib $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/merge_early_view.py constraints/func.sdc,$(BUILD)/views/rate_est_slow_early.lib,VIEW_CORNER=slow $(call EARLY_VIEW,rate_est_slow))
+	$(call stage,9_views_fast_early,$(BUILD)/9_views_early_libs.sha $(BUILD)/views/rate_est_fast.lib $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/merge_early_view.py constraints/func.sdc,$(BUILD)/views/rate_est_fast_early.lib,VIEW_CORNER=fast $(call EARLY_VIEW,rate_est_fast))
+	$(call stage,9_views_shift_slow_early,$(BUILD)/9_views_early_libs.sha $(BUILD)/views/rate_est_shift_slow.lib $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/merge_early_view.py constraints/shift.sdc,$(BUILD)/views/rate_est_shift_slow_early.lib,VIEW_CORNER=slow VIEW_MODE=shift $(call EARLY_VIEW,rate_est_shift_slow))
+	$(call stage,9_views_shift_fast_early,$(BUILD)/9_views_early_libs.sha $(BUILD)/views/rate_est_shift_fast.lib $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/merge_early_view.py constraints/shift.sdc,$(BUILD)/views/rate_est_shift_fast_early.lib,VIEW_CORNER=fast VIEW_MODE=shift $(call EARLY_VIEW,rate_est_shift_fast))
 	$(call stage,9_views_check,$(VIEWS) $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/check_views.tcl flow/pin_order.txt constraints/func.sdc constraints/shift.sdc,$(BUILD)/views_check/report.txt,$(OPENROAD) flow/check_views.tcl)
 
 # every check runs even when an earlier one fails, and the target fails if any did;

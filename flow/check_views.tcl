@@ -28,7 +28,10 @@ if {[info exists ::env(PORT_SLACKS)]} {
   if {$design eq "block"} {
     read_spef $build/6_final.spef
   } else {
-    read_liberty $design
+    # the late view for late paths and setup, the early view for early paths and hold
+    lassign $design late_view early_view
+    read_liberty -max $late_view
+    read_liberty -min $early_view
     read_verilog $work/rate_est_top.v
     link_design rate_est_top
   }
@@ -38,8 +41,12 @@ if {[info exists ::env(PORT_SLACKS)]} {
 
   # the nominal timing skips the derates while the SDC is read: write_timing_model writes nominal arcs, and a derate
   # changed after the first timing update releases the case analysis on scan_en
-  if {$condition eq "nominal"} {
+  if {$condition in {nominal unloaded}} {
     proc set_timing_derate {args} {}
+  }
+  # the block unloaded: without the SDC's output loads, as the views are written
+  if {$condition eq "unloaded"} {
+    proc set_load {args} {}
   }
   set ::clock_tree_built 1
   read_sdc [expr {$design eq "block" ? "constraints/$mode.sdc" : "$views/rate_est_$mode.sdc"}]
@@ -58,7 +65,22 @@ if {[info exists ::env(PORT_SLACKS)]} {
     set direction [get_property $port direction]
     if {$direction in {input output}} {
       set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-      puts $channel [list [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min] $load]
+      # in the block, an output's wire delay from its driver to the port, the larger of late and early and of
+      # rise and fall: the model's tables lump the port net at its driver and leave this delay out
+      set wire 0.0
+      if {$design eq "block" && $direction eq "output"} {
+        set wire NA
+        set pin [sta::get_port_pin $port]
+        set net [get_nets -quiet [get_full_name $port]]
+        set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+        if {[llength $drivers] == 1} {
+          set wire 0.0
+          foreach arrival {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+            set wire [expr {max($wire, [get_property $pin $arrival] - [get_property $drivers $arrival])}]
+          }
+        }
+      }
+      puts $channel [list [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min] $load $wire]
     }
   }
   close $channel
@@ -314,7 +336,13 @@ proc read_view {path {header_only 0}} {
   if {[string match *.gz $path]} {
     zlib push gunzip $channel
   }
+  set comment 0
   while {[gets $channel line] >= 0} {
+    # comments: a generator's note before the library group
+    if {$comment || [regexp {^\s*/\*} $line]} {
+      set comment [expr {![regexp {\*/\s*$} $line]}]
+      continue
+    }
     if {[regexp {^\s*$} $line]} {
       continue
     }
@@ -402,10 +430,13 @@ proc attribute {view key} {
   return [expr {[dict exists $view $key] ? [dict get $view $key] : ""}]
 }
 
+# each mode and corner has a late view (setup, late paths) and an early view (hold, early paths)
 set liberty {}
+set timed {}
 foreach {mode corner} {func slow func fast shift slow shift fast} {
   set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
-  lappend liberty [list $mode $corner $name]
+  lappend liberty [list $mode $corner $name] [list $mode $corner ${name}_early]
+  lappend timed [list $mode $corner $name ${name}_early]
 }
 
 if {"liberty" in $checks || "timing" in $checks} {
@@ -532,8 +563,9 @@ proc session {design mode corner condition output} {
   return [list 1 $slacks [expr {[clock seconds] - $start}]]
 }
 
-# the block's budgets start at its reference register, the model's at the clk pin
-proc compare {block_slacks model_slacks} {
+# the block's budgets start at its reference register, the model's at the clk pin; the block's slacks without
+# the output loads give, for each input, how far the loads move its own paths (coupling)
+proc compare {block_slacks model_slacks unloaded_slacks} {
   lassign [dict get $block_slacks reference] block_late block_early
   lassign [dict get $model_slacks reference] model_late model_early
   set differences {}
@@ -543,14 +575,19 @@ proc compare {block_slacks model_slacks} {
     if {$bit eq "clk"} {
       continue
     }
-    if {![dict exists $block_slacks $bit] || ![dict exists $model_slacks $bit]} {
+    if {![dict exists $block_slacks $bit] || ![dict exists $model_slacks $bit] || ![dict exists $unloaded_slacks $bit]} {
       lappend one_sided "$bit (missing)"
       continue
     }
-    lassign [dict get $block_slacks $bit] - block_setup block_hold
+    lassign [dict get $block_slacks $bit] - block_setup block_hold - wire
     lassign [dict get $model_slacks $bit] - model_setup model_hold load
-    if {"INF" in [list $block_setup $block_hold $model_setup $model_hold]} {
-      if {$block_setup ne $model_setup || $block_hold ne $model_hold} {
+    lassign [dict get $unloaded_slacks $bit] - unloaded_setup unloaded_hold
+    if {![string is double -strict $wire]} {
+      lappend one_sided "$bit (no single driver in the block)"
+      continue
+    }
+    if {"INF" in [list $block_setup $block_hold $model_setup $model_hold $unloaded_setup $unloaded_hold]} {
+      if {$block_setup ne $model_setup || $block_hold ne $model_hold || $block_setup ne $unloaded_setup || $block_hold ne $unloaded_hold} {
         lappend one_sided "$bit ([expr {"INF" in [list $block_setup $block_hold] ? "block" : "model"}] untimed)"
       } else {
         lappend untimed $bit
@@ -560,13 +597,17 @@ proc compare {block_slacks model_slacks} {
     set sign [expr {$direction eq "input" ? -1 : 1}]
     lappend differences $bit $direction \
       [expr {$block_setup - $model_setup - $sign * ($block_late - $model_late)}] \
-      [expr {$block_hold - $model_hold + $sign * ($block_early - $model_early)}] $load
+      [expr {$block_hold - $model_hold + $sign * ($block_early - $model_early)}] $load $wire \
+      [expr {$direction eq "input" ? abs($block_setup - $unloaded_setup) : 0.0}] \
+      [expr {$direction eq "input" ? abs($block_hold - $unloaded_hold) : 0.0}]
   }
   return [dict create differences $differences one_sided $one_sided untimed $untimed]
 }
 
-# the largest input difference measured without derates (run record 11), not derived from the delay calculator
-set exact 0.11
+# the timer's arithmetic: arrivals and slacks are single-precision, 2^-10 ps apart between 8,192 and 16,384 ps
+# (the shift period is 10,000 ps), and each addition rounds by half of that; for up to 40 additions between
+# the block's path and the model's arc this stays under 0.02 ps
+set exact 0.02
 
 if {"timing" in $checks} {
   set channel [open $work/rate_est_top.v w]
@@ -581,30 +622,38 @@ if {"timing" in $checks} {
   puts $channel "endmodule"
   close $channel
 
-  foreach entry $liberty {
-    lassign $entry mode corner name
+  foreach entry $timed {
+    lassign $entry mode corner name early
     set block_run [session block $mode $corner nominal $work/block_${mode}_$corner.txt]
+    set unloaded_run [session block $mode $corner unloaded $work/block_unloaded_${mode}_$corner.txt]
     set derated_run [session block $mode $corner derated $work/block_derated_${mode}_$corner.txt]
-    set model_run [session $views/$name.lib $mode $corner nominal $work/model_${mode}_$corner.txt]
-    if {![lindex $block_run 0] || ![lindex $derated_run 0] || ![lindex $model_run 0]} {
-      judge 0 "$name.lib against the routed block: [lindex $block_run 1] [lindex $derated_run 1] [lindex $model_run 1]"
+    set model_run [session [list $views/$name.lib $views/$early.lib] $mode $corner nominal $work/model_${mode}_$corner.txt]
+    if {![lindex $block_run 0] || ![lindex $unloaded_run 0] || ![lindex $derated_run 0] || ![lindex $model_run 0]} {
+      judge 0 "$name.lib and $early.lib against the routed block: [lindex $block_run 1] [lindex $unloaded_run 1] [lindex $derated_run 1] [lindex $model_run 1]"
       continue
     }
     set model_slacks [lindex $model_run 1]
-    set nominal [compare [lindex $block_run 1] $model_slacks]
-    set derated [compare [lindex $derated_run 1] $model_slacks]
+    set unloaded_slacks [lindex $unloaded_run 1]
+    set nominal [compare [lindex $block_run 1] $model_slacks $unloaded_slacks]
+    set derated [compare [lindex $derated_run 1] $model_slacks $unloaded_slacks]
 
     # exactness: the nominal model against the block without derates
     set beyond {}
     set worst {setup {0 none 0} hold {0 none 0}}
     set widest 0.0
-    foreach {bit direction setup hold load} [dict get $nominal differences] {
-      set bound $exact
-      if {$direction eq "output"} {
-        set bound [expr {$bound + [interpolation_bound $view($name) $bit $load]}]
-        set widest [expr {max($widest, $bound)}]
-      }
+    set widest_input 0.0
+    foreach {bit direction setup hold load wire coupling_setup coupling_hold} [dict get $nominal differences] {
       foreach check {setup hold} {
+        set bound $exact
+        if {$direction eq "output"} {
+          # setup is timed on the late view's tables, hold on the early view's; the port wire's delay is left out
+          set bound [expr {$bound + $wire + [interpolation_bound $view([expr {$check eq "setup" ? $name : $early}]) $bit $load]}]
+          set widest [expr {max($widest, $bound)}]
+        } else {
+          # the views are written without output loads, which an input's own paths can pass by
+          set bound [expr {$bound + [set coupling_$check]}]
+          set widest_input [expr {max($widest_input, $bound)}]
+        }
         set difference [set $check]
         if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
           dict set worst $check [list $difference $bit $bound]
@@ -624,17 +673,17 @@ if {"timing" in $checks} {
     set untimed [dict get $nominal untimed]
     lassign [dict get [lindex $block_run 1] reference] block_late block_early
     judge [expr {![llength $beyond] && ![llength $one_sided] && [llength [dict get $nominal differences]]}] \
-      "$name.lib against the routed block without derates, $mode $corner: [join $text {, }];\
-       output bounds up to [format %.2f $widest] ps; reference [format %.1f $block_late] and [format %.1f $block_early] ps late and early;\
-       timed in one session only: [expr {[llength $one_sided] ? [sample $one_sided] : "none"}];\
+      "$name.lib and $early.lib against the routed block without derates, $mode $corner: [join $text {, }];\
+       input bounds up to [format %.2f $widest_input] ps, output bounds up to [format %.2f $widest] ps; reference [format %.1f $block_late] and [format %.1f $block_early] ps late and early;\
+       not compared: [expr {[llength $one_sided] ? [sample $one_sided] : "none"}];\
        [llength $beyond] port checks beyond their bound[expr {[llength $beyond] ? ", largest first: [sample $beyond]" : ""}];\
        untimed in both: [expr {[llength $untimed] ? [sample $untimed] : "none"}];\
-       sessions [lindex $block_run 2], [lindex $derated_run 2] and [lindex $model_run 2] s"
+       sessions [lindex $block_run 2], [lindex $unloaded_run 2], [lindex $derated_run 2] and [lindex $model_run 2] s"
 
     # margin of the nominal model against the block with the SDC's derates
     set margin {}
     set groups {}
-    foreach {bit direction setup hold load} [dict get $derated differences] {
+    foreach {bit direction setup hold load wire coupling_setup coupling_hold} [dict get $derated differences] {
       foreach {check difference} [list setup $setup hold $hold] {
         set key "$direction $check"
         if {$key ne "output setup" && (![dict exists $margin $key] || $difference < [lindex [dict get $margin $key] 0])} {
@@ -653,7 +702,7 @@ if {"timing" in $checks} {
         lappend text [format "%s %+.1f ps at %s" $key $difference $bit]
       }
     }
-    puts "info: $name.lib against the routed block with the SDC's derates, $mode $corner, worst optimism: [join $text {, }]"
+    puts "info: $name.lib and $early.lib against the routed block with the SDC's derates, $mode $corner, worst optimism: [join $text {, }]"
     set text {}
     foreach group {map_ pal_ bv_ res_ reg_ scan_} {
       if {[dict exists $groups $group]} {
@@ -661,7 +710,7 @@ if {"timing" in $checks} {
         lappend text [format "%s %+.1f ps at %s" $group $difference $where]
       }
     }
-    puts "info: $name.lib with the SDC's derates, $mode $corner, worst port of each group: [join $text {, }]"
+    puts "info: $name.lib and $early.lib with the SDC's derates, $mode $corner, worst port of each group: [join $text {, }]"
   }
 }
 

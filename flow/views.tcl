@@ -2,6 +2,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/rate_est
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+# late: the kit's libraries; early: their run-time copies at the low end of the pin capacitance ranges
+# (flow/early_libs.py), whose model flow/merge_early_view.py turns into the early view
+set delay [expr {[info exists ::env(VIEW_DELAY)] ? $::env(VIEW_DELAY) : "late"}]
 set_thread_count $::env(NUM_THREADS)
 file mkdir $build/views
 
@@ -10,11 +13,13 @@ read_db $build/6_final.odb
 # one corner a session: with both loaded, a fast view takes the slow clock-to-output
 set process [dict get {slow SS fast FF} $corner]
 define_corners $corner
+set cells [expr {$delay eq "early" ? "$build/early_libs/$process" : "$platform/lib/NLDM"}]
+set suffix [expr {$delay eq "early" ? "" : ".gz"}]
 foreach vt {LVT SLVT} {
   foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name.lib.gz
+    read_liberty $cells/asap7sc7p5t_$name.lib$suffix
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  read_liberty $cells/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
@@ -29,6 +34,11 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
+if {$delay eq "early"} {
+  file mkdir $build/views_lowcap
+  write_timing_model -library_name ${name}_lowcap -cell_name rate_est $build/views_lowcap/$name.lib
+  exit
+}
 write_timing_model -library_name $name -cell_name rate_est $build/views/$name.lib
 
 if {$corner eq "slow" && $mode eq "func"} {
