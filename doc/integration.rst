@@ -564,8 +564,9 @@ random pattern of 4,096 bits through all chains and passed.
 
 The functional Liberty views hold ``scan_en`` at 0 and do not time the
 shift. Shift is timed by the shift-mode views, ``rate_est_shift_slow.lib``
-and ``rate_est_shift_fast.lib``, written with the constraints of mode
-``shift``. In that mode every port has a budget of 3 ns each way, and the
+and ``rate_est_shift_fast.lib`` with their early views
+(``rate_est_shift_slow_early.lib``, ``rate_est_shift_fast_early.lib``),
+written with the constraints of mode ``shift``. In that mode every port has a budget of 3 ns each way, and the
 slack of each is in the tables of Port timing.
 
 Hand-off views
@@ -573,9 +574,13 @@ Hand-off views
 
 ``make views`` writes the views from the database that sign-off judged
 and the flow's final parasitics, and then reads them back with the view
-check.
+check. Each mode and corner has a pair of Liberty views: the late view
+for setup and late paths, and the early view for hold and early paths.
+A timer reads the pair together, the late view for max and the early view
+for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and
+``read_liberty -min rate_est_slow_early.lib``).
 
-.. list-table:: Hand-off views, run 15 (commit 288f38c)
+.. list-table:: Hand-off views, run 16 (commit df81d7d, on run 15's database)
    :header-rows: 1
    :widths: 24 18 38 20
 
@@ -584,17 +589,25 @@ check.
      - written by
      - corner and mode
    * - ``rate_est_slow.lib``
-     - timing model
+     - late timing model
      - ``write_timing_model`` with the final SPEF and the ``func``
        constraints, in a session that loads only the SS libraries, with the
        constraints' ``set_driving_cell`` and ``set_load`` skipped
      - SS (0.63 V, 100 C), ``func``
-   * - ``rate_est_fast.lib``
-     - timing model
+   * - ``rate_est_slow_early.lib``
+     - early timing model
+     - ``write_timing_model`` as above, in a session that reads run-time
+       copies of the SS libraries with every pin capacitance at the low end
+       of its range; its output pins and input capacitances merged into a
+       copy of the late view
+     - SS, ``func``
+   * - ``rate_est_fast.lib``, ``rate_est_fast_early.lib``
+     - late and early timing models
      - as above, with only the FF libraries
      - FF (0.77 V, 0 C), ``func``
-   * - ``rate_est_shift_slow.lib``, ``rate_est_shift_fast.lib``
-     - timing model of scan shift
+   * - ``rate_est_shift_slow.lib``, ``rate_est_shift_slow_early.lib``,
+       ``rate_est_shift_fast.lib``, ``rate_est_shift_fast_early.lib``
+     - late and early timing models of scan shift
      - as the functional views, with the ``shift`` constraints
      - SS and FF, ``shift``
    * - ``rate_est.lef``
@@ -623,8 +636,13 @@ check.
      - every corner
 
 The Liberty views have ideal input drivers and no output load of their
-own. The chip's timer adds its own driver at each input and its own load
-at each output.
+own, and VDD and VSS as supply pins with a voltage map. The chip's timer adds its own driver at each input and its own load
+at each output. The early view differs from the late one only in its
+output pins (clock-to-output and transition tables, pin capacitance) and
+its input pin capacitances: the kit's cell libraries give every input pin
+a range of capacitance, and a timer takes the low end on early paths. Its
+setup and hold arcs and the clock tree paths of ``clk`` are the late
+view's.
 
 The SRAMs are the platform's ``fakeram7_256x32`` and ``fakeram7_128x64``.
 The kit has no layout for them, and the GDS holds their outlines only.
@@ -639,129 +657,136 @@ View check
 ----------
 
 The view check (specification, section View check) passes the abstract,
-the netlist, and the units, ports, clock pin and arcs of the four Liberty
-views. It fails the timing item of every Liberty view, and with it
-``make views``. Each view is timed as a one-cell design and compared with
-the routed block under the same mode and corner, both without the
-constraints' derates, because write_timing_model writes nominal arcs. The
-figures are the block's slack less the model's, so a negative figure means
-that the model is optimistic.
+the netlist, the units, ports, clock pin and arcs of the eight Liberty
+views, and the timing item of each pair. Each pair is timed as a one-cell
+design and compared with the routed block under the same mode and corner,
+both without the constraints' derates, because write_timing_model writes
+nominal arcs. The figures are the block's slack less the model's, so a
+negative figure means that the model is optimistic.
 
-.. list-table:: Models against the block without derates (ps), run 15 (commit 288f38c)
+.. list-table:: Models against the block without derates (ps), run 16 (commit df81d7d, on run 15's database)
    :header-rows: 1
    :widths: 28 24 20 28
 
-   * - view
+   * - views
      - inputs, setup and hold
-     - output setup, worst
-     - output hold, every output
-   * - ``rate_est_slow.lib``
-     - within 0.11
-     - -2.26 (``bv_ready``)
-     - -10.9 to -28.4 (``scan_out[6]``)
-   * - ``rate_est_fast.lib``
+     - output setup, late view
+     - output hold, early view
+   * - ``rate_est_slow``
+     - within 0.11 (``bv_valid`` setup)
+     - -0.13 to -2.26 (``bv_ready``)
+     - +0.13 to +2.01 (``bv_ready``)
+   * - ``rate_est_fast``
      - within 0.05
-     - -2.03 (``bv_ready``)
-     - -6.0 to -16.0 (``scan_out[6]``)
-   * - ``rate_est_shift_slow.lib``
-     - within 0.11, except the setup of ``bv_valid`` (-0.16)
-     - -3.49 (``bv_ready``)
-     - -10.9 to -28.4 (``scan_out[6]``)
-   * - ``rate_est_shift_fast.lib``
+     - -0.12 to -2.03 (``bv_ready``)
+     - +0.12 to +1.67 (``bv_ready``)
+   * - ``rate_est_shift_slow``
+     - within 0.17 (``bv_valid`` setup)
+     - -0.18 to -3.49 (``bv_ready``)
+     - +0.17 to +2.83 (``bv_ready``)
+   * - ``rate_est_shift_fast``
      - within 0.07
-     - -2.95 (``bv_ready``)
-     - -5.6 to -16.0 (``scan_out[6]``)
+     - -0.17 to -2.95 (``bv_ready``)
+     - +0.17 to +2.45 (``bv_ready``)
 
-The inputs agree with the block within 0.16 ps. The outputs do not,
-because the kit's Liberty gives every input pin a range of capacitance,
-and OpenSTA takes the low end for early paths and the high end for late
-ones. The block's early clock and data therefore arrive before its late
-ones even without derates (277.8 ps against 291.4 ps at the reference
-register at SS), while write_timing_model writes one clock-to-output table
-for each output, from the late paths. Output hold through the models is
-optimistic by the figures above. The cause of the output setup differences
-was not found.
+Two effects remain, and the check's bounds allow for both:
+
+- The views are written without output loads. A few inputs pass a net
+  that also drives an output (``bv_valid`` passes the gate that
+  ``bv_ready`` drives), so the block's own input paths are slower under
+  the constraints' loads than the view's arcs, by up to 0.16 ps. A third
+  session of the block, without the loads, agreed with the views within
+  0.01 ps on every input.
+- The model lumps each output's port net at its driver, so it leaves out
+  the wire delay from the driver to the port (up to 10.4 ps at
+  ``bv_ready`` in ``shift`` at SS) and takes the driver slower than the
+  block's effective capacitance does. The late view is therefore
+  optimistic on output setup and the early view pessimistic on output
+  hold. A chip that times through the views should add the output setup
+  figures above as margin (3.5 ps at SS at the most), or time the block
+  flat.
 
 A chip that times the block through the models also loses the block's
 on-chip variation, since the chip's derate reaches the clock-to-output
-arcs but not the setup and hold arcs. The check's second session times
+arcs but not the setup and hold arcs. The check's fourth session times
 the block with the constraints' derates. The model's optimism against it,
 on the model's nominal arcs, is the margin that the chip must add to each
 check.
 
-.. list-table:: Margin to add to the models, with the block's derates (ps), run 15 (commit 288f38c)
+.. list-table:: Margin to add to the models, with the block's derates (ps), run 16 (commit df81d7d, on run 15's database)
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - view
+   * - views
      - input setup
      - input hold
      - output hold
-   * - ``rate_est_slow.lib``
+   * - ``rate_est_slow``
      - 28.6 (``res_color_ready``)
      - 22.6 (``pal_color_b[68]``)
-     - 51.2 (``scan_out[6]``)
-   * - ``rate_est_fast.lib``
+     - 24.1 (``scan_out[0]``)
+   * - ``rate_est_fast``
      - 17.1 (``res_color_ready``)
      - 14.5 (``pal_cache[121]``)
-     - 29.9 (``scan_out[6]``)
-   * - ``rate_est_shift_slow.lib``
+     - 14.3 (``scan_out[0]``)
+   * - ``rate_est_shift_slow``
      - 135.5 (``scan_en``)
      - 22.8 (``scan_en``)
-     - 51.2 (``scan_out[6]``)
-   * - ``rate_est_shift_fast.lib``
+     - 24.1 (``scan_out[0]``)
+   * - ``rate_est_shift_fast``
      - 79.6 (``scan_en``)
      - 14.5 (``pal_cache[121]``)
-     - 29.9 (``scan_out[6]``)
+     - 14.3 (``scan_out[0]``)
 
-The largest margin of a port group is an output's hold, except for the
-scan ports in ``shift``, where it is the setup of ``scan_en``. The table
-gives it by group, with the port where it is reached.
+The largest margin of each port group, over every check, is given below
+with the port and check where it is reached. The output setup margins in
+it are the 5% late derate of the constraints, which the chip's own derate
+on the clock-to-output arcs also covers.
 
-.. list-table:: Largest margin of each port group (ps), run 15 (commit 288f38c)
+.. list-table:: Largest margin of each port group (ps), run 16 (commit df81d7d, on run 15's database)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - ports
-     - ``rate_est_slow.lib``
-     - ``rate_est_fast.lib``
-     - ``rate_est_shift_slow.lib``
-     - ``rate_est_shift_fast.lib``
+     - ``rate_est_slow``
+     - ``rate_est_fast``
+     - ``rate_est_shift_slow``
+     - ``rate_est_shift_fast``
    * - ``map_*``
-     - 30.3 (``map_ready``)
-     - 17.7 (``map_ready``)
-     - 30.6 (``map_ready``)
-     - 17.8 (``map_ready``)
+     - 22.1 (``map_index[47]`` setup)
+     - 13.2 (``map_valid`` setup)
+     - 22.1 (``map_index[47]`` setup)
+     - 13.2 (``map_valid`` setup)
    * - ``pal_*``
-     - 31.4 (``pal_ready``)
-     - 17.7 (``pal_ready``)
-     - 31.5 (``pal_ready``)
-     - 17.6 (``pal_ready``)
+     - 26.1 (``pal_color_b[68]`` setup)
+     - 15.2 (``pal_color_b[68]`` setup)
+     - 26.1 (``pal_color_b[68]`` setup)
+     - 15.2 (``pal_color_b[68]`` setup)
    * - ``bv_*``
-     - 32.2 (``bv_ready``)
-     - 18.1 (``bv_ready``)
-     - 31.8 (``bv_ready``)
-     - 17.6 (``bv_ready``)
+     - 25.8 (``bv_vector[27]`` setup)
+     - 15.1 (``bv_vector[27]`` setup)
+     - 25.8 (``bv_vector[27]`` setup)
+     - 15.4 (``bv_ready`` setup)
    * - ``res_*``
-     - 36.2 (``res_bv_id[5]``)
-     - 20.6 (``res_color_cost[16]``)
-     - 36.4 (``res_bv_id[5]``)
-     - 20.6 (``res_color_cost[11]``)
+     - 28.6 (``res_color_ready`` setup)
+     - 17.1 (``res_color_ready`` setup)
+     - 28.6 (``res_color_ready`` setup)
+     - 17.1 (``res_color_ready`` setup)
    * - ``reg_*``
-     - 38.2 (``reg_rdata[8]``)
-     - 21.7 (``reg_rdata[8]``)
-     - 38.2 (``reg_rdata[8]``)
-     - 21.7 (``reg_rdata[8]``)
+     - 24.9 (``reg_rdata[8]`` setup)
+     - 15.3 (``reg_rdata[8]`` setup)
+     - 24.9 (``reg_rdata[8]`` setup)
+     - 15.3 (``reg_rdata[8]`` setup)
    * - ``scan_*``
-     - 51.2 (``scan_out[6]``)
-     - 29.9 (``scan_out[6]``)
+     - 25.5 (``scan_out[0]`` setup)
+     - 15.3 (``scan_out[0]`` setup)
      - 135.5 (``scan_en`` setup)
      - 79.6 (``scan_en`` setup)
 
-Output hold through the models is optimistic. The chip should therefore
-time the block flat, with ``rate_est.v`` and ``rate_est.spef``, for hold.
-Where it times the block through the Liberty views instead, it must add
-the margins above at the block's ports.
+With the early views, output hold through the models is no longer
+optimistic without derates. The block's own on-chip variation still has
+to be added as above, or the chip times the block flat with
+``rate_est.v`` and ``rate_est.spef``.
 
 What was not checked
 ====================
@@ -771,12 +796,12 @@ What was not checked
   mode decision's abstract.
 - No chip grid has been connected to the M9 straps. The IR drop assumes
   ideal supplies along their whole length.
-- The Liberty models were not corrected after the view check. An early
-  clock-to-output table or a second, early library would be needed, and
-  write_timing_model writes neither.
-- The Liberty views declare VDD and VSS as input pins rather than supply
-  pins, and the abstract blocks M8 and M9 over the whole outline, the
-  block's own supply pins included. The view check judges neither.
+- The early views rest on run-time copies of the kit's cell libraries
+  with the pin capacitances at the low end of their ranges. They hold the
+  capacitance spread only; no statistical or per-arc variation model was
+  written.
+- The abstract blocks M8 and M9 over the whole outline, the block's own
+  supply pins included. The view check does not judge it.
 - Power was analysed at TT only. Power and leakage at SS and FF, and
   current density in the chip's grid, were not.
 - Timing of the block flat inside the chip was not run.
@@ -784,6 +809,7 @@ What was not checked
   them. LVS traced the metal to the cells' pins without extracting
   devices, since the kit has no LVS deck, and the kit has no antenna
   rules.
-- The input bound of the view check (0.11 ps) is the largest difference
-  measured on run 10's views, not a derived figure. On run 15 the setup of
-  ``bv_valid`` in ``shift`` at SS exceeds it by 0.05 ps.
+- The view check's bounds are derived from how the models are made, but
+  its two measured terms (the port wire delay and the input shift under
+  the output loads) come from the block's own timing, which the check
+  takes as the reference.

@@ -824,6 +824,10 @@ Hand-off views
 and then reads them back with the view check (flow/check_views.tcl), which
 fails the target on any fault. The mode of a view is the SDC it was written
 or is timed under, and the corner is the Liberty corner of its session.
+Each mode and corner has two Liberty views: the late one for setup and
+late paths, and the early one for hold and early paths. A timer reads them
+as a pair, the late view for max and the early view for min (in OpenSTA,
+``read_liberty -max`` and ``read_liberty -min``).
 
 .. list-table::
    :header-rows: 1
@@ -834,22 +838,42 @@ or is timed under, and the corner is the Liberty corner of its session.
      - corner
      - read by the view check
    * - rate_est_slow.lib
-     - timing model from the final SPEF
+     - late timing model from the final SPEF: setup, late clock-to-output
+     - ``func``
+     - SS
+     - Liberty and timing items
+   * - rate_est_slow_early.lib
+     - early timing model: hold, early clock-to-output
      - ``func``
      - SS
      - Liberty and timing items
    * - rate_est_fast.lib
-     - timing model from the final SPEF
+     - late timing model from the final SPEF: setup, late clock-to-output
+     - ``func``
+     - FF
+     - Liberty and timing items
+   * - rate_est_fast_early.lib
+     - early timing model: hold, early clock-to-output
      - ``func``
      - FF
      - Liberty and timing items
    * - rate_est_shift_slow.lib
-     - timing model from the final SPEF
+     - late timing model from the final SPEF: setup, late clock-to-output
+     - ``shift``
+     - SS
+     - Liberty and timing items
+   * - rate_est_shift_slow_early.lib
+     - early timing model: hold, early clock-to-output
      - ``shift``
      - SS
      - Liberty and timing items
    * - rate_est_shift_fast.lib
-     - timing model from the final SPEF
+     - late timing model from the final SPEF: setup, late clock-to-output
+     - ``shift``
+     - FF
+     - Liberty and timing items
+   * - rate_est_shift_fast_early.lib
+     - early timing model: hold, early clock-to-output
      - ``shift``
      - FF
      - Liberty and timing items
@@ -898,15 +922,39 @@ tables, and a later ``set_drive 0`` leaves the driving cell in place. The
 views are therefore written with ``set_driving_cell`` and ``set_load``
 skipped, so that the inputs are ideal drivers and the outputs carry only
 the load of the table. The integrating level adds its own driver and load.
+write_timing_model lists VDD and VSS as input pins without arcs;
+flow/liberty_supplies.py rewrites them as supply pins with a voltage map.
 The arcs are nominal: write_timing_model leaves out the SDC's derates, so
 the clock-to-output arcs take the integrating level's own 5% derate, while
 the setup and hold arcs take none.
 
-The abstract blocks every occupied layer over the bounding box of the
-block's shapes, which ends 0.3 um inside the south edge and 1.1 um inside
-the east edge. The writing session adds an M1 obstruction over the die
-(the database is not written back), so that M1 to M9 are blocked over the
-whole outline and nothing of the top routes through the block.
+Early views
+-----------
+
+The kit's Liberty gives every input pin a rise and fall capacitance range,
+and the timer takes the high end on late paths and the low end on early
+paths. The block's early clock and data arrivals therefore come 6.7 to
+14.9 ps before its late ones even without derates (run record 11).
+write_timing_model writes one clock-to-output table per output, from the
+late paths, so a single view is optimistic on output hold by that spread.
+
+The early view is written in two steps. flow/early_libs.py writes run-time
+copies of the kit's cell libraries of the corner into the build folder,
+with each pin's capacitance, rise and fall capacitance and both ranges set
+to the low end of its range. They are not committed, and the SRAM views,
+which have no ranges, are read as they are. views.tcl with
+``VIEW_DELAY=early`` writes a model from these copies in a session of its
+own, so that its late paths see the early capacitances. Then
+flow/merge_early_view.py writes the early view as a copy of the late view
+in which every output pin is taken whole from that model (its
+clock-to-output and transition tables and its pin capacitance) and every
+input pin takes that model's capacitance. The setup and hold arcs of the
+inputs and the clock tree paths of ``clk`` stay those of the late view: in
+the low-capacitance session the late clock paths are early ones, which
+would make its hold arcs optimistic.
+
+The early view holds only the capacitance spread. It is a nominal model
+like the late one, and the derate margins below apply to both.
 
 View check
 ----------
@@ -925,56 +973,71 @@ The check has three groups of items, each printed as one ``pass:`` or
 - VDD and VSS on M9 only,
 - obstructions that cover the outline on each of M1 to M7.
 
-Each Liberty view must be read in full, and must have:
+Each Liberty view, late and early, must be read in full, and must have:
 
 - the time unit, capacitance unit, nominal voltage and nominal temperature
   of the kit's library of its corner (1ps, 1 fF, 0.63 V and 100 C at SS,
   0.77 V and 0 C at FF),
 - every netlist port with its direction, each bus with the netlist's
-  width and bit range, and no other pin than VDD and VSS, which carry no
-  arcs,
+  width and bit range, and no other pin,
+- VDD and VSS as supply pins (``pg_pin``, primary power and primary
+  ground), with a voltage map of VDD at the corner's voltage and VSS at
+  0 V,
 - ``clk`` as its clock pin,
 - setup and hold arcs from ``clk`` on every input that the mode times
   (all but ``clk`` and the inputs that the mode's case analysis holds), and
   a rising-edge arc from ``clk`` on every output.
 
-For the timing items each Liberty view is timed as a one-cell design under
-the SDC handed off with it, and the routed block (6_final.odb with
-6_final.spef) under the same mode's SDC at the same corner, each in a
-session of its own. Both have ideal input drivers (the SDC's
-``set_driving_cell`` skipped, as when the views are written) and
-propagated clocks. The views are nominal models, since write_timing_model
-leaves the derates out, so both sessions skip the SDC's derates for the
-comparison. The block's port budgets count from the clock arrival at the
-register that ``at_mean_arrival`` picks, the model's from its ``clk`` pin,
-so the block's slack at a port is compared with the model's less that
-register's late arrival (input setup), plus its early arrival (input hold),
-plus its late arrival (output setup) or less its early arrival (output
-hold). A port fails when the two differ by more than its bound:
+For the timing items each pair of views is timed as a one-cell design under
+the SDC handed off with it, the late view read for max and the early view
+for min, and the routed block (6_final.odb with 6_final.spef) under the same
+mode's SDC at the same corner, each in a session of its own. Both have ideal
+input drivers (the SDC's ``set_driving_cell`` skipped, as when the views are
+written) and propagated clocks. The views are nominal models, since
+write_timing_model leaves the derates out, so both sessions skip the SDC's
+derates for the comparison. The block's port budgets count from the clock
+arrival at the register that ``at_mean_arrival`` picks, the model's from its
+``clk`` pin, so the block's slack at a port is compared with the model's
+less that register's late arrival (input setup), plus its early arrival
+(input hold), plus its late arrival (output setup) or less its early arrival
+(output hold). A port fails when the two differ by more than its bound,
+which is derived from how the model is made:
 
-- on inputs 0.11 ps, the largest difference measured on run 10's ``func``
-  view at SS. It is not derived, and the ``shift`` view at SS of run 15
-  exceeds it by 0.05 ps (0.16 ps at ``bv_valid``). A setup or hold arc is a scalar taken at zero input
-  slew, which is what both sessions apply.
-- on outputs 0.11 ps plus the interpolation error of the port's
-  clock-to-output tables. Between load points x1 and x2 linear
-  interpolation is off by at most (x2 - x1)(smax - smin)/4, where smax and
-  smin are the largest and smallest slope of that step and its two
-  neighbours. It is taken at the SDC's load and at that load plus the
-  pin's own capacitance, which the timer adds at the driver.
+- 0.02 ps on every port for the timer's arithmetic. Arrivals and slacks
+  are single-precision numbers, 2^-10 ps apart between 8,192 and
+  16,384 ps (the shift period is 10,000 ps), and each addition rounds by
+  at most half of that, so 40 additions between the block's path and the
+  model's arc stay under 0.02 ps.
+- on an input, plus how far the SDC's output loads move that input's own
+  paths in the block. The views are written without the output loads, and
+  an input's path can pass a net that also drives an output (``bv_valid``
+  passes the gate that ``bv_ready`` also drives), so its setup and hold arcs
+  are those of an unloaded block. A third session of the block, with
+  ``set_load`` skipped as well, gives that shift port by port. A setup or
+  hold arc is a scalar taken at zero input slew, which is what both
+  sessions apply.
+- on an output, plus the delay of its port wire and the interpolation error
+  of its clock-to-output tables. The model's table is the delay to the
+  driver's output with the port net lumped there (the table index is the
+  pin's own capacitance plus the external load), so it leaves out the wire
+  delay from the driver to the port that the block times from the SPEF. The
+  block session measures that delay, the larger of late and early and of
+  rise and fall. Between load points x1 and x2 linear interpolation is off
+  by at most (x2 - x1)(smax - smin)/4, where smax and smin are the largest
+  and smallest slope of that step and its two neighbours. It is taken at
+  the SDC's load and at that load plus the pin's own capacitance, from the
+  late view's tables for setup and the early view's for hold.
 
-A second session of the block applies the SDC's derates, and ``info:``
+The lumped port net cuts both ways: the driver's delay at the whole net
+capacitance is slower than at the effective capacitance that the block's
+delay calculator finds behind the wire's resistance, and the wire delay is
+missing. The late view is therefore optimistic on output setup wherever the
+wire delay is the larger, by up to 3.49 ps at ``bv_ready`` (``shift`` at SS,
+run record 16), and the early view pessimistic on output hold by about as
+much. The integration notes give the margin (section View check).
+
+A fourth session of the block applies the SDC's derates, and ``info:``
 lines give the model's worst optimism against it for input setup, input
 hold and output hold, and the worst port of each port group. That is the
 margin that a chip must add where it times the block through the model
 rather than flat with the netlist and SPEF.
-
-The line of each view gives its worst setup and hold difference with its
-port. The models fail the output items. The kit's Liberty gives every input
-pin a rise and fall capacitance range, and OpenSTA times early paths at the
-low end and late paths at the high end, so the block's early clock and data
-arrivals come 6.7 to 14.9 ps before its late ones even without derates.
-write_timing_model writes one clock-to-output table per output, from the
-late paths, so the model's output hold is optimistic by that spread. Output
-setup misses by up to 2.25 ps at ``bv_ready``, for a cause not yet found
-(run record 11).

@@ -328,6 +328,7 @@ proc read_view {path {header_only 0}} {
   array set view {unread 0}
   set stack {}
   set pin ""
+  set pg_pin ""
   set bus ""
   set type ""
   set arc ""
@@ -351,6 +352,7 @@ proc read_view {path {header_only 0}} {
         break
       }
       switch $group {
+        pg_pin { set pg_pin $name; lappend view(pg_pins) $name }
         pin { set pin $name; lappend view(pins) $name }
         bus { set bus $name; lappend view(buses) $name }
         type { set type $name }
@@ -362,6 +364,7 @@ proc read_view {path {header_only 0}} {
     }
     if {[regexp {^\s*\}\s*$} $line]} {
       switch [lindex $stack end] {
+        pg_pin { set pg_pin "" }
         pin { set pin "" }
         bus { set bus "" }
         type { set type "" }
@@ -374,6 +377,8 @@ proc read_view {path {header_only 0}} {
     if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$} $line -> key value]} {
       if {$arc ne ""} {
         dict set arc $key $value
+      } elseif {$pg_pin ne ""} {
+        set view($key,$pg_pin) $value
       } elseif {$pin ne ""} {
         set view($key,$pin) $value
       } elseif {$bus ne ""} {
@@ -388,6 +393,8 @@ proc read_view {path {header_only 0}} {
     if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> key value]} {
       if {$table ne ""} {
         set view($table,$key,$pin) [split [string map {\" "" " " ""} $value] ,]
+      } elseif {[llength $stack] == 1 && $key eq "voltage_map"} {
+        lappend view(voltage_map) [split [string map {" " ""} $value] ,]
       } elseif {[llength $stack] == 1} {
         set view($key) [string map {\" "" " " ""} $value]
       }
@@ -509,11 +516,19 @@ if {"liberty" in $checks} {
         lappend others $pin
       }
     }
-    set supplies_only [expr {[lsort $others] eq {VDD VSS} && ![dict exists $lib arcs,VDD] && ![dict exists $lib arcs,VSS]}]
-    judge [expr {![llength $wrong] && ($supplies_only || ![llength $others])}] \
+    judge [expr {![llength $wrong] && ![llength $others]}] \
       "$name.lib: [dict size $ports] netlist ports with their directions and bus widths\
        ([llength $wrong] missing or different[expr {[llength $wrong] ? ": [sample $wrong]" : ""}];\
-       other pins: [expr {[llength $others] ? [sample $others] : "none"}][expr {$supplies_only ? ", supplies without arcs" : ""}])"
+       other pins: [expr {[llength $others] ? [sample $others] : "none"}])"
+
+    # supplies: VDD and VSS as supply pins, with the voltage map at the corner's voltage
+    set supplies [lmap supply [lsort [attribute $lib pg_pins]] {list $supply [attribute $lib pg_type,$supply] [attribute $lib voltage_name,$supply]}]
+    set map [lsort -index 0 [attribute $lib voltage_map]]
+    set voltage [attribute $lib nom_voltage]
+    judge [expr {$supplies eq {{VDD primary_power VDD} {VSS primary_ground VSS}} && [llength $map] == 2
+                 && [lindex $map 0 0] eq "VDD" && [string is double -strict [lindex $map 0 1]] && [lindex $map 0 1] == $voltage
+                 && [lindex $map 1 0] eq "VSS" && [string is double -strict [lindex $map 1 1]] && [lindex $map 1 1] == 0}] \
+      "$name.lib: supply pins [expr {[llength $supplies] ? [join $supplies {, }] : "none"}], voltage map [expr {[llength $map] ? [join $map {, }] : "none"}] (VDD primary power at $voltage V, VSS primary ground at 0 V)"
     judge [expr {"clk" in $pins && [attribute $lib clock,clk] eq "true" && [attribute $lib direction,clk] eq "input"}] "$name.lib: clk is the clock pin"
 
     # arcs: setup and hold on every input the mode times, clock to output on every output, all from clk
