@@ -580,7 +580,7 @@ A timer reads the pair together, the late view for max and the early view
 for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and
 ``read_liberty -min rate_est_slow_early.lib``).
 
-.. list-table:: Hand-off views, run 16 (commit df81d7d, on run 15's database)
+.. list-table:: Hand-off views, run 16 (commit cca15c9, on run 15's database)
    :header-rows: 1
    :widths: 24 18 38 20
 
@@ -664,7 +664,7 @@ both without the constraints' derates, because write_timing_model writes
 nominal arcs. The figures are the block's slack less the model's, so a
 negative figure means that the model is optimistic.
 
-.. list-table:: Models against the block without derates (ps), run 16 (commit df81d7d, on run 15's database)
+.. list-table:: Models against the block without derates (ps), run 16 (commit cca15c9, on run 15's database)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -713,7 +713,7 @@ the block with the constraints' derates. The model's optimism against it,
 on the model's nominal arcs, is the margin that the chip must add to each
 check.
 
-.. list-table:: Margin to add to the models, with the block's derates (ps), run 16 (commit df81d7d, on run 15's database)
+.. list-table:: Margin to add to the models, with the block's derates (ps), run 16 (commit cca15c9, on run 15's database)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -743,7 +743,7 @@ with the port and check where it is reached. The output setup margins in
 it are the 5% late derate of the constraints, which the chip's own derate
 on the clock-to-output arcs also covers.
 
-.. list-table:: Largest margin of each port group (ps), run 16 (commit df81d7d, on run 15's database)
+.. list-table:: Largest margin of each port group (ps), run 16 (commit cca15c9, on run 15's database)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
