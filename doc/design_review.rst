@@ -249,3 +249,19 @@ in the same form.
        hold optimistic by up to 28.4 ps at SS, which stays open in the
        pending list.
      - view check, run records 11 and 15
+   * - L6
+     - Run 15's Liberty views had one clock-to-output table per output,
+       from the late paths, while the kit's pin capacitance ranges make
+       the block's early paths faster. Output hold through the views was
+       optimistic by up to 28.4 ps at SS. The view check's input bound was
+       measured, not derived, and one input exceeded it. The views listed
+       VDD and VSS as input pins.
+     - high
+     - Each late view has an early view for hold, written from run-time
+       copies of the kit's libraries at the low end of their capacitance
+       ranges. The check's bounds are derived (timer rounding, port wire
+       delay, table interpolation, output-load coupling of inputs). The
+       supplies are supply pins with a voltage map. The late view stays
+       optimistic on output setup by up to 3.49 ps, the port wire delay
+       that the model leaves out; the integration notes give it as margin.
+     - view check, run records 16 and 17

@@ -13,10 +13,13 @@ which carries every data port. The register port, the reset, scan and the
 clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
-The figures below were measured on the release run (run 15, commit
-288f38c), which was built in a clean clone brought to that commit by
-stages (the run record gives the commit of each stage), and each table
-names its run in its title. Figures that rest on the SRAM views are
+The figures below were measured on the release 1.0 run (run 15, commit
+288f38c), and each table names its run in its title. The release 1.1 run
+(run 17, commit cca15c9), a clean clone built at one commit, rebuilt run
+15's databases, netlist and parasitics bit for bit, and its sign-off run
+gave the same figures, so the figures of run 15 are those of release 1.1.
+The Liberty views and their check are those of runs 16 and 17, which are
+identical. Figures that rest on the SRAM views are
 estimates, because those views are typical only (see Hand-off views).
 
 Placement

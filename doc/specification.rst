@@ -815,7 +815,10 @@ placed or repaired the cells, by one mirrored cell in about 30,000, while
 every run of it on a database read afresh gave the same result. Both stages
 that mirror (placement and the clock tree stage) therefore write their
 database before legalization and legalize and mirror in a new session. A
-build at another thread count is not expected to repeat.
+build at another thread count is not expected to repeat. The release 1.1
+run (run record 17), a clean clone of a later commit with the same flow
+inputs, gave release 1.0's databases, netlist and parasitics again, bit
+for bit; its GDS differed only in the dates of its headers.
 
 Hand-off views
 ==============

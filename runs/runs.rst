@@ -121,6 +121,16 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 12,352
+   * - 17 release 1.1, databases identical to run 15's
+     - cca15c9
+     - 3
+     - GDS, whole sign-off run, views
+     - +17.4 (sign-off, func SS)
+     - 0
+     - +3.8 (sign-off, SS), +6.7 (FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 12,352
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

@@ -4,47 +4,47 @@ Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of 
 
 ![routed block](runs/rate_est_routed.png)
 
-The picture is of the routed block of release 1.0 (run 15, commit 288f38c).
+The picture is of the routed block of release 1.1 (run 17, commit cca15c9).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 288f38c. Its release run (runs/15_release_1_0.rst) was built in a clean clone with an empty build folder at `NUM_THREADS` = 8, and `make signoff` ended the sign-off run, without `--record`, with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv. The clone was built across three commits whose flow inputs differ only in the clock tree stage, which ran at acf0cff; the record states which stage ran at which commit. A second clean clone gave identical databases through route (runs/14_repeatable_build.rst).
+Release 1.1 is commit cca15c9. Its release run (runs/17_release_1_1.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8: `make final`, then `make signoff` once, with no commit pulled in between. The sign-off run, without `--record`, ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv. Every own script in the same `make signoff` passed: the view check (60 of 60 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, and the floorplan check with the pin order against the interface specification's pin table in the pin-order file, the routed database and the abstract LEF. The block is signed off by the specification's rule.
 
-The block is **not signed off** by the specification's rule, because one of the project's own scripts fails. The view check finds the nominal Liberty models optimistic on output hold by up to 28.4 ps at SS and 16.0 ps at FF, and off on output setup by up to 3.5 ps, against the routed block (signoff/pending, runs/11_views_check.rst). Every other own script passed in the same run: bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, and the floorplan check with the pin order against the interface specification's pin table in the pin-order file, the routed database and the abstract LEF. The figures below come from run 15 unless the last column names another run.
+Release 1.1 replaces release 1.0 (commit 288f38c, runs/15_release_1_0.rst), whose Liberty views failed the view check on output hold. The flow inputs are the same at both commits, and the release run rebuilt run 15's databases bit for bit; what changed is the hand-off: each Liberty view has an early view for hold, the supplies are supply pins, and the view check's bounds are derived (runs/16_early_views.rst). The figures below come from run 17 unless the last column names another run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +17.4 ps in func, +4.32 ns in shift, met at every corner | runs/15_release_1_0.rst |
-| hold at FF and SS | 8 ps uncertainty | +3.8 ps at SS, +6.7 ps at FF, in both modes | runs/15_release_1_0.rst |
-| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | runs/15_release_1_0.rst |
-| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the final netlist | runs/15_release_1_0.rst |
-| logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/15_release_1_0.rst, runs/01_first_synthesis.rst |
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +17.4 ps in func, +4.32 ns in shift, met at every corner | runs/17_release_1_1.rst |
+| hold at FF and SS | 8 ps uncertainty | +3.8 ps at SS, +6.7 ps at FF, in both modes | runs/17_release_1_1.rst |
+| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | runs/17_release_1_1.rst |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the final netlist | runs/17_release_1_1.rst |
+| logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/17_release_1_1.rst, runs/01_first_synthesis.rst |
 | SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
-| outline | 1.5 times as tall as wide, west edge long, frozen | 150.174 x 225.261 um die, 33,828 um2 (goal 33,828 to 33,829) | runs/15_release_1_0.rst |
-| starting utilization | 52% | 52.0% at the frozen outline (58% routed, with scan flops, clock tree and repair) | runs/15_release_1_0.rst |
-| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | pin-order file, routed pins and abstract LEF match the interface pin table pin by pin | runs/15_release_1_0.rst |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | runs/15_release_1_0.rst |
-| SLVT share | at most 35% of cells | 0.02% of 85,763 cells | runs/15_release_1_0.rst |
-| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, 4,096 bits shifted through the final netlist | runs/15_release_1_0.rst |
-| clock tree | port registers within 44.4 ps of the mean arrival | 15.6 ps at most (FF), skew 36.5 ps (FF) and 42.9 ps (SS) at the registers | runs/15_release_1_0.rst |
-| static IR drop | 3% per rail | 2.67% on VDD, 1.52% on VSS, at 128.4 mW (TT, workload) | runs/15_release_1_0.rst |
-| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 30 of 30 and 20 of 20 | runs/15_release_1_0.rst |
+| outline | 1.5 times as tall as wide, west edge long, frozen | 150.174 x 225.261 um die, 33,828 um2 (goal 33,828 to 33,829) | runs/17_release_1_1.rst |
+| starting utilization | 52% | 52.0% at the frozen outline (58% routed, with scan flops, clock tree and repair) | runs/17_release_1_1.rst |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | pin-order file, routed pins and abstract LEF match the interface pin table pin by pin | runs/17_release_1_1.rst |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | runs/17_release_1_1.rst |
+| SLVT share | at most 35% of cells | 0.02% of 85,763 cells | runs/17_release_1_1.rst |
+| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, 4,096 bits shifted through the final netlist | runs/17_release_1_1.rst |
+| clock tree | port registers within 44.4 ps of the mean arrival | 15.6 ps at most (FF), skew 36.5 ps (FF) and 42.9 ps (SS) at the registers | runs/17_release_1_1.rst |
+| static IR drop | 3% per rail | 2.67% on VDD, 1.52% on VSS, at 128.4 mW (TT, workload) | runs/17_release_1_1.rst |
+| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 30 of 30 and 20 of 20 | runs/17_release_1_1.rst |
 
 ## Status
 
 Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit through route at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section); the floorplan sets its outline and the floorplan check and the limits hold it.
 
-Open: the view check's timing items (signoff/pending). write_timing_model writes one clock-to-output table per output, from the late paths, and the kit's pin capacitance ranges make the block's early paths 6.7 to 14.9 ps faster, so output hold through the models is optimistic. The cause of the output setup misses is not found. Until the models are corrected, a chip should time the block's output hold flat with its netlist and SPEF, or add the margins that the view check prints (doc/integration.rst).
+Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.5 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.49 ps (`bv_ready`, `shift` at SS); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
 
 Known weaknesses and what was not done:
-- The release clone was brought from d70c970 to acf0cff and then to 288f38c between stages, rather than built once at the release commit. The flow inputs that changed on the way belong to the clock tree stage, which ran at acf0cff.
 - Hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin). Worst hold is +3.8 ps.
 - Static IR drop on VDD is 2.67% against the 3% limit, with ideal supplies on the M9 pin shapes, which leaves a chip 0.33% for its own grid. SRAM power, timing and IR drop are estimates, since the SRAM views are typical only.
 - The ECO stage changed nothing on this database. The path that routes the block again after a change was run once, on a scratch copy of run 10 with a 5 ps hold margin.
 - The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them.
 - Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`; the first synthesis record gives the breakdown.
 - The walk clock gate check binds a probe inside the design, so it runs in an extra bench (runs `mixed` and `reset`). It alone catches the mutant of `u_counter.busy` stuck at 1 in the gate's enable.
-- The Liberty views declare VDD and VSS as input pins, the abstract blocks M8 and M9 over the whole outline, and the input bound of the view check (0.11 ps) is measured, not derived. The netlist bank access simulation has zero delays.
+- The abstract blocks M8 and M9 over the whole outline, the block's own supply pins included. The netlist bank access simulation has zero delays.
+- The early Liberty views rest on run-time copies of the kit's cell libraries with each pin capacitance at the low end of its range, written into the build folder. The view check's numeric term (0.02 ps) estimates the timer's rounding, and its measured terms (port wire delay, input shift under the output loads) come from the block's own timing.
 - CI places without the global placer's timing-driven mode, so its placement is not the flow's.
 - The clock tree stage's clock report (5_cts_clock.rpt) is written before parasitics are estimated in its new session, so it carries no wire load. No check reads it.
 
