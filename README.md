@@ -10,7 +10,7 @@ The picture is of the routed block of release 1.1 (run 17, commit cca15c9).
 
 Release 1.1 is commit cca15c9. Its release run (runs/17_release_1_1.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8: `make final`, then `make signoff` once, with no commit pulled in between. The sign-off run, without `--record`, ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv. Every own script in the same `make signoff` passed: the view check (60 of 60 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, and the floorplan check with the pin order against the interface specification's pin table in the pin-order file, the routed database and the abstract LEF. The block is signed off by the specification's rule.
 
-Release 1.1 replaces release 1.0 (commit 288f38c, runs/15_release_1_0.rst), whose Liberty views failed the view check on output hold. The flow inputs are the same at both commits, and the release run rebuilt run 15's databases bit for bit; what changed is the hand-off: each Liberty view has an early view for hold, the supplies are supply pins, and the view check's bounds are derived (runs/16_early_views.rst). The figures below come from run 17 unless the last column names another run.
+Release 1.1 replaces release 1.0 (commit 288f38c, runs/15_release_1_0.rst), whose Liberty views failed the view check on output hold. The inputs of every stage up to the GDS are the same at both commits, and the release run rebuilt run 15's databases bit for bit; what changed is the hand-off: each Liberty view has an early view for hold, the supplies are supply pins, and the view check's bounds are derived (runs/16_early_views.rst). The figures below come from run 17 unless the last column names another run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
