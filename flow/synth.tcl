@@ -65,6 +65,10 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $sequential {*}$dont_use_args
 opt
 
+# flat before mapping, so that ABC takes the inverter after each QN into the logic it feeds
+# across unit boundaries; registers, clock gates and macros keep their unit's name
+flatten
+
 # map for delay at the clock period
 set constraints $scratch/abc.constr
 set channel [open $constraints w]
@@ -75,14 +79,16 @@ set liberty_args {}
 foreach file $liberty {
   lappend liberty_args -liberty $file
 }
-abc -D 889 -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+# ABC's default script for a delay target, less its fan-out buffering, which placement repairs anyway
+set script $scratch/abc.script
+set channel [open $script w]
+puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf {D}; &put; upsize {D}; dnsize {D}; stime -p"
+close $channel
+abc -D 889 -script $script -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
-# name the mapped cells before flattening, so that they keep the unit's prefix
-yosys rename -enumerate -pattern cell_% t:*
-
 # flat netlist
-flatten
 setundef -zero
 splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
@@ -92,7 +98,7 @@ check -assert
 tee -q -o $build/1_synth.area stat {*}$liberty_args
 write_verilog -noexpr -noattr -nohex -nodec $build/1_synth.v
 
-# logic cells per unit instance
+# cells per unit instance; mapped logic has no unit name and counts as flat
 set counts [dict create]
 set channel [open $build/1_synth.v]
 while {[gets $channel line] >= 0} {
@@ -103,11 +109,13 @@ while {[gets $channel line] >= 0} {
     set kind other
   } elseif {[string match fakeram* $cell]} {
     set kind macro
+  } elseif {[regexp {^(DFF|ICG)} $cell]} {
+    set kind registers
   } else {
     set kind logic
   }
   set parts [split $name .]
-  set unit top
+  set unit [expr {[string match _* $name] ? "flat" : "top"}]
   if {[llength $parts] > 1} {
     set unit [lindex $parts 0]
     if {[string match g_* $unit]} {
@@ -120,12 +128,12 @@ while {[gets $channel line] >= 0} {
 close $channel
 set units [lsort -unique [lmap key [dict keys $counts] {lindex [split $key ,] 0}]]
 set channel [open $build/1_synth.stat w]
-puts $channel [format "%-22s %8s %8s %6s" unit logic other macros]
+puts $channel [format "%-22s %9s %8s %8s %6s" unit registers logic other macros]
 foreach unit [concat [lsearch -all -inline -not $units total] total] {
   set row {}
-  foreach kind {logic other macro} {
+  foreach kind {registers logic other macro} {
     lappend row [expr {[dict exists $counts $unit,$kind] ? [dict get $counts $unit,$kind] : 0}]
   }
-  puts $channel [format "%-22s %8d %8d %6d" $unit {*}$row]
+  puts $channel [format "%-22s %9d %8d %8d %6d" $unit {*}$row]
 }
 close $channel
