@@ -265,3 +265,50 @@ in the same form.
        optimistic on output setup by up to 3.49 ps, the port wire delay
        that the model leaves out; the integration notes give it as margin.
      - view check, run records 16 and 17
+
+Review of the holding set clock gates
+=====================================
+
+The clock gates of the two holding sets (Clocking) changed the
+architecture, so the changed plan was reviewed against the requirements
+before its RTL was committed, by working through enable timing, scan
+shift, reset, and the sets' load and release cycles. Cases that
+showed no fault are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The plan said only that the counts rotate in the read cycles. Read
+       as written, a 4x4 luma block followed by a 4x4 chroma block would
+       take the chroma block's descriptor into its set at the first read
+       edge, and costs, the palette size byte and the result id would
+       come from the wrong block.
+     - high
+     - The descriptor and the uniform-code lengths change only at the
+       load, and the costing copies both when it starts, which the Cost
+       unit section now states. A planted change that lets both follow
+       the descriptor FIFO in the read cycles passed all eleven bench
+       runs, since no step reads them from the set after the start.
+     - every bench run, planted change
+   * - G2
+     - The plan left three conditions of the fine gates unstated: the
+       walk gate open while ``xfer`` is high, the cost unit busy while a
+       set is full, and the fine enables reset. Without any one, a set
+       would miss its load or a read, or load the same counts twice.
+     - medium
+     - All three hold in the RTL (the counters' busy includes ``xfer``,
+       the cost unit's busy every full set, and ``xfer`` and the
+       read-stage valid are reset), and the Clocking section states them.
+       The extra bench's probe counts the edges of both set gates and
+       fails unless they are exactly eleven for every map result, and
+       none while no map result is outstanding.
+     - ``bench run workload``, ``mixed``, ``backpressure``, ``reset``
+       (holding set gate extra bench)
+

@@ -373,6 +373,18 @@ result queue, whose head drives the result channel through the port skid
 buffer. The holding set is released as soon as its last counts have been
 read (step 9), ten cycles after its costing starts.
 
+Each holding set has a clock gate of its own (``u_cost.g_set[0].u_gate``
+and ``u_cost.g_set[1].u_gate``) in place of a hold multiplexer, so its
+counts, descriptor and uniform-code lengths are clocked only in the cycle
+that loads them (``xfer`` with the fill pointer on the set) and in the ten
+cycles that read its chunks (the read stage of steps 0 to 9 with the
+costing on the set). A load has priority, and every other clocked cycle
+rotates the counts by one chunk. The descriptor and the uniform-code
+lengths change only at the load, and the costing copies both into its own
+registers when it starts, so no later step reads them from the set. The
+sets hold no control state. Whether a set is full is kept in
+``set_full``, which stays on the cost unit's clock with its reset.
+
 A register table access uses the port for one cycle. It is granted in a
 cycle when the port is idle or in step 11 of a costing, and a waiting
 access always goes before the next costing, which then starts one cycle
@@ -565,6 +577,9 @@ bank registers.
 Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
 is the OR of the unit's own busy signal, the signals that offer it work,
 and ``gate_force``, which is high while the reset tree is asserted.
+Two fine gates inside the cost unit, behind ``u_gate_cost``, clock the
+holding sets (Cost unit). Their enables are the set's load and read
+cycles alone. They need no ``gate_force``, because the sets have no reset.
 
 ==================  ==================================  =========================================
 gate                units                               enable
@@ -578,7 +593,27 @@ gate                units                               enable
 ==================  ==================================  =========================================
 
 The port strip, the reset tree, the writer, the banks and the register
-block run on the ungated clock. Every gate's test enable is ``scan_en``.
+block run on the ungated clock. Every gate's test enable is ``scan_en``,
+so every gate is open while ``scan_en`` is high and every register shifts.
+
+=============================  ==========================  ==========================================
+fine gate                      registers                   enable
+=============================  ==========================  ==========================================
+``u_cost.g_set[0].u_gate``     holding set 0               ``xfer`` with fill pointer 0, or a chunk
+                                                           read of set 0
+``u_cost.g_set[1].u_gate``     holding set 1               ``xfer`` with fill pointer 1, or a chunk
+                                                           read of set 1
+=============================  ==========================  ==========================================
+
+A gate's enable is sampled by the cell's latch while ``clk`` is low, so
+it must settle within the cycle before the edge it opens. Both fine
+enables come from registers of the cost unit and of the symbol counters
+through a few gates. The coarse gates are open whenever a fine gate must
+pass an edge: ``xfer`` is part of the counters' busy, which keeps the walk
+gate open while ``xfer`` is high, and the cost unit's busy includes every
+full set, so ``u_gate_cost`` is open for the load and for every read.
+``xfer`` and the read-stage valid are reset, so both fine enables are low
+from edge A+3.
 
 Scan
 ====

@@ -3,6 +3,7 @@ module index_cost #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
   output logic              walk_allow,
   input  logic              walk_start,
   input  logic [21+3*C:0]   walk_desc,
@@ -126,15 +127,16 @@ module index_cost #(
   // holding sets
   // two sets serve the three hold credits. A set is released ten cycles after its costing starts, and the walk
   // and counter latencies keep every xfer at least one cycle behind the release of the set two blocks back.
-  logic [CAND_W*C-1:0] set_counts [SETS];
-  logic [INFO_W-1:0]   set_info [SETS];
-  logic [3*C-1:0]      set_uniform [SETS];
-  logic [SETS-1:0]     set_full;
-  logic                fill_ptr;
-  logic                start_ptr;
-  logic                cost_set;
-  logic                read_chunk;
-  logic [3*C-1:0]      xfer_uniform;
+  // packed, so that each set stays a register of its own clock rather than one memory
+  logic [SETS-1:0][CAND_W*C-1:0] set_counts;
+  logic [SETS-1:0][INFO_W-1:0]   set_info;
+  logic [SETS-1:0][3*C-1:0]      set_uniform;
+  logic [SETS-1:0]               set_full;
+  logic                          fill_ptr;
+  logic                          start_ptr;
+  logic                          cost_set;
+  logic                          read_chunk;
+  logic [3*C-1:0]                xfer_uniform;
 
   always_comb begin
     for (int k = 0; k < C; k++) begin
@@ -142,14 +144,30 @@ module index_cost #(
     end
   end
 
-  // the set being costed rotates by one chunk a read, so its next chunk is always at the bottom
+  // each set is clocked only in its load and read cycles. The set being costed rotates by one chunk a read,
+  // so its next chunk is always at the bottom, while its descriptor and uniform-code lengths change only at
+  // the load; the costing takes both into its own registers when it starts.
+  logic [SETS-1:0] set_load;
+  logic [SETS-1:0] set_shift;
+  logic [SETS-1:0] set_clk;
+
   for (genvar set = 0; set < SETS; set++) begin : g_set
-    always_ff @(posedge clk) begin
-      if (xfer & (fill_ptr == 1'(set))) begin
+    assign set_load[set] = xfer & (fill_ptr == 1'(set));
+    assign set_shift[set] = read_chunk & (cost_set == 1'(set));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_load[set] | set_shift[set]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk[set])
+    );
+
+    always_ff @(posedge set_clk[set]) begin
+      if (set_load[set]) begin
         set_counts[set] <= counts;
         set_info[set] <= xfer_info;
         set_uniform[set] <= xfer_uniform;
-      end else if (read_chunk & (cost_set == 1'(set))) begin
+      end else begin
         for (int k = 0; k < C; k++) begin
           set_counts[set][k*CAND_W +: CAND_W] <= {set_counts[set][k*CAND_W +: CHUNK_W], set_counts[set][k*CAND_W+CHUNK_W +: CAND_W-CHUNK_W]};
         end

@@ -445,6 +445,7 @@ module rate_est #(
   ) u_cost (
     .clk         (clk_cost),
     .rst         (rst_unit[2]),
+    .test_enable (scan_en),
     .walk_allow  (walk_allow),
     .walk_start  (walk_start),
     .walk_desc   (walk_desc),

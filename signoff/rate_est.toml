@@ -35,6 +35,19 @@ reason = "scan flops replace the plain flops after global placement and the chai
 [power]
 workload = "test=workload"
 
+# recovery targets of release 1.2, against release 1.1's 80,430 cells, 128.37 mW and 2.669% drop on VDD
+[[goal]]
+figure = "synth_cells"
+max = 72000
+
+[[goal]]
+figure = "power_mw"
+max = 123
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.669
+
 [[fault]]
 patch = "tests/faults/bank_late_request.patch"
 command = "bash sim/run_bank_latency.sh"
@@ -51,3 +64,9 @@ top = "rate_est_tb"
 files = ["tb/rate_est_tb.sv", "tb/gate_probe.sv"]
 defines = ["WALK_GATE_PROBE"]
 plusargs = ["+test=mixed", "+test=reset"]
+
+# the holding set gate check binds a probe to the clock gate cells, which the main bench must not do
+[[extra_bench]]
+top = "rate_est_tb"
+files = ["tb/rate_est_tb.sv", "tb/set_gate_probe.sv"]
+plusargs = ["+test=workload", "+test=mixed", "+test=backpressure", "+test=reset"]
