@@ -621,8 +621,13 @@ Scan
 The block has full scan in 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``)
 balanced within 1%. The scan ports stand in the RTL with ``scan_out`` tied
 low. After global placement the project's own script replaces every
-flip-flop by its scan twin and ties scan enable to ``scan_en``, and the
-chains are stitched in placement order. The flip-flops are mapped to
+flip-flop by its scan twin and ties scan enable to ``scan_en``. The chains
+are stitched once the clock tree is built. Each chain takes one of eight
+equal bands of the flip-flops by x position and walks the clock tree
+inside it, leaf by leaf, each branch entered at its first flip-flop in a
+serpentine of the band from its north end. A hop between two flip-flops of
+one leaf holds without delay cells, while a hop between leaves holds only
+through the common part of their clock paths. The flip-flops are mapped to
 DFFHQN cells only, because DFFHQx4 has no scan twin. The kit's scan
 flip-flop has no asynchronous reset, which the synchronous reset does not
 need. Shift runs at 100 MHz in mode ``shift``. In mode ``func``

@@ -6,8 +6,6 @@ read_db $build/4_place.odb
 
 source flow/corners.tcl
 
-source flow/scan_stitch.tcl
-
 read_sdc constraints/func.sdc
 
 # the flow lets scan_en select both mux inputs, so that hold repair also sees the shift paths into SI;
@@ -17,11 +15,6 @@ set_false_path -setup -from [get_ports scan_en]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set start [clock seconds]
-
-# chain wires and the scan_out buffers after stitching
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-puts "scan repair: [expr {[clock seconds] - $start}] s"
 
 # SRAM clock pins leave the net before the tree, so that the builder puts them on no macro tree of their own
 set block [ord::get_db_block]
@@ -46,9 +39,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
+# chains are stitched on the built tree, which they follow leaf by leaf
+source flow/scan_stitch.tcl
+
+# chain wires and the scan_out buffers after stitching
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+puts "scan repair: [expr {[clock seconds] - $start}] s"
+
 # each SRAM gets a leaf buffer of its own: a copy of the buffer that drives the nearest register of its
-# own clock (a bank register beside it), fed from the same parent net and placed at the SRAM's clock pin,
-# so that the SRAM is clocked at the same tree level as its bank registers without loading their leaf
+# own clock (a bank register beside it), placed at the SRAM's clock pin. It is fed from the net two levels
+# above that leaf's parent, never above a clock gate, so the SRAM is clocked two tree levels ahead of its bank
+# registers. Fed from the leaf's parent, the SRAMs were clocked about 39 ps after
+# the registers that launch into them, which with the macros' 50 ps hold time took 529 hold buffers, while
+# their inputs had over 300 ps of setup slack and their outputs gain from the earlier clock.
 set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry sram name
@@ -75,6 +79,18 @@ foreach entry $sram_clocks {
     error "cts: the leaf of [$best getName] is not driven by a clock buffer"
   }
   set parent [[$leaf_driver findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent_driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+      }
+    }
+    if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$parent_driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_index"]
   set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
   $net setSigType CLOCK

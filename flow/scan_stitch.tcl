@@ -16,7 +16,55 @@ if {$flop_count < $chain_count} {
   error "scan_stitch: only $flop_count scan flops"
 }
 
-# chains: equal bands by x from west to east, each band a serpentine of columns that starts and ends at its north end
+# clock drivers from each flop's leaf up to the root, root first
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      error "scan_stitch: [$driver getName] ($master) drives the clock of [$inst getName]"
+    }
+  }
+  if {[llength $path] == 0} {
+    error "scan_stitch: no clock tree above [$inst getName]"
+  }
+  return $path
+}
+
+proc compare_keys {a b} {
+  foreach x [lindex $a 0] y [lindex $b 0] {
+    if {$x eq ""} {
+      return -1
+    }
+    if {$y eq ""} {
+      return 1
+    }
+    if {$x != $y} {
+      return [expr {$x < $y ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+# chains: equal bands by x from west to east. Each band is taken in a serpentine of columns from its north
+# end, then reordered as a walk of the clock tree, so that consecutive flops share a leaf wherever they can;
+# a hop between leaves holds only through the common part of their clock paths, and needs hold buffers.
+# Each branch is entered at its first flop in the serpentine.
 set flops [lsort -integer -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -36,6 +84,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend order [lindex $entry 0]
     }
   }
+
+  set first [dict create]
+  set paths {}
+  set position 0
+  foreach inst $order {
+    set path [clock_path $inst]
+    lappend paths $path
+    foreach node $path {
+      if {![dict exists $first $node]} {
+        dict set first $node $position
+      }
+    }
+    incr position
+  }
+  set keyed {}
+  set position 0
+  foreach inst $order path $paths {
+    set key [lmap node $path {dict get $first $node}]
+    lappend key $position
+    lappend keyed [list $key $inst]
+    incr position
+  }
+  set order [lmap entry [lsort -command compare_keys $keyed] {lindex $entry 1}]
 
   # the reset tree's registers never end a chain, so that no reset register also drives scan_out
   set end [expr {[llength $order] - 1}]

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after global placement and the chains are stitched in placement order, so the RTL has the scan ports with outputs tied low"
+reason = "scan flops replace the plain flops after global placement and the chains are stitched on the clock tree, so the RTL has the scan ports with outputs tied low"
 
 [power]
 workload = "test=workload"
