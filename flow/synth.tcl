@@ -80,10 +80,11 @@ foreach file $liberty {
   lappend liberty_args -liberty $file
 }
 
-# ABC's default script for a delay target, less its fan-out buffering, which placement repairs anyway
+# ABC's default script for a delay target, less its fan-out buffering, which placement repairs anyway;
+# the target is written out, since ABC reads the script file as it stands
 set script $scratch/abc.script
 set channel [open $script w]
-puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf {D}; &put; upsize {D}; dnsize {D}; stime -p"
+puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf -D 889; &put; upsize -D 889; dnsize -D 889; stime -p"
 close $channel
 abc -D 889 -script $script -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
