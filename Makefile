@@ -83,6 +83,7 @@ signoff: final
 	bash sim/run_bank_latency.sh $(BUILD)/6_final.v || failed=1; \
 	bash sim/run_reset_x.sh || failed=1; \
 	bash sim/run_scan_shift.sh || failed=1; \
+	HOLD_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
 	exit $$failed
 
