@@ -319,6 +319,10 @@ module index_cost #(
   assign set_release = read_valid & (read_step == LAST_READ);
 
   // stage 2: costs and counts of four bins, or one byte with a count of one for the size and mode words
+  logic [CAND_W*C-1:0] cost_counts;
+
+  assign cost_counts = set_counts[cost_set];
+
   logic            data_valid;
   logic            data_first;
   logic            data_last;
@@ -342,7 +346,7 @@ module index_cost #(
       word = table_rdata[k*64 +: 64];
       half = read_step[0] ? word[63:32] : word[31:0];
       data_cost[32*k +: 32] <= {half[31:8], (read_step >= SIZE_STEP) ? word[8*read_byte[3*k +: 3] +: 8] : half[7:0]};
-      data_count[48*k +: 48] <= (read_step >= SIZE_STEP) ? 48'd1 : set_counts[cost_set][k*CAND_W +: CHUNK_W];
+      data_count[48*k +: 48] <= (read_step >= SIZE_STEP) ? 48'd1 : cost_counts[k*CAND_W +: CHUNK_W];
     end
   end
 
