@@ -55,14 +55,17 @@ eco: route
 final: eco
 	$(call stage,8_final,$(BUILD)/6_final.odb flow/final.tcl flow/stream_gds.py,$(BUILD)/6_final.gds,$(OPENROAD) flow/final.tcl)
 
-# hand-off views: Liberty for each mode and corner in a session of its own, abstract LEF, netlist, SPEF, SDC and GDS,
+# hand-off views: Liberty for each mode and corner in a session of its own, abstract LEF, netlist, SPEF and GDS,
 # then the check of the views against the routed block; each late view has an early view for hold, written in a
-# session of its own from run-time copies of the kit's libraries at the low end of their pin capacitance ranges
+# session of its own from run-time copies of the kit's libraries at the low end of their pin capacitance ranges;
+# each Liberty view has an SDC of its name, written in a session of one mode and corner with the budgets resolved
 LIBERTY_VIEWS := rate_est_slow rate_est_fast rate_est_shift_slow rate_est_shift_fast
-VIEWS := $(addprefix $(BUILD)/views/,rate_est.lef rate_est.v $(addsuffix .lib,$(LIBERTY_VIEWS)) $(addsuffix _early.lib,$(LIBERTY_VIEWS)) rate_est_func.sdc rate_est_shift.sdc)
+VIEWS := $(addprefix $(BUILD)/views/,rate_est.lef rate_est.v $(addsuffix .lib,$(LIBERTY_VIEWS)) $(addsuffix _early.lib,$(LIBERTY_VIEWS)) $(addsuffix .sdc,$(LIBERTY_VIEWS)))
 EARLY_VIEW = VIEW_DELAY=early $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views_lowcap/$(1).lib && python3 flow/merge_early_view.py $(BUILD)/views/$(1).lib $(BUILD)/views_lowcap/$(1).lib $(BUILD)/views/$(1)_early.lib $(1)_early
+SDC_VIEWS := VIEW_OUTPUT=sdc VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_OUTPUT=sdc VIEW_CORNER=fast $(OPENROAD) flow/views.tcl \
+  && VIEW_OUTPUT=sdc VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl && VIEW_OUTPUT=sdc VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/views.tcl
 views: final
-	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl flow/liberty_supplies.py constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_slow.lib)
+	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl flow/liberty_supplies.py constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_slow.lib && $(SDC_VIEWS))
 	$(call stage,9_views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/liberty_supplies.py constraints/func.sdc,$(BUILD)/views/rate_est_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_fast.lib)
 	$(call stage,9_views_shift_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/liberty_supplies.py constraints/shift.sdc,$(BUILD)/views/rate_est_shift_slow.lib,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_shift_slow.lib)
 	$(call stage,9_views_shift_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/liberty_supplies.py constraints/shift.sdc,$(BUILD)/views/rate_est_shift_fast.lib,VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_shift_fast.lib)

@@ -24,6 +24,49 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_spef $build/6_final.spef
+set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
+
+# constraints view: the mode's SDC read in full, as sign-off reads it, then written again with each port budget
+# moved from the register that at_mean_arrival picks to the clk port, so that the view needs no sign-off procedure
+if {[info exists ::env(VIEW_OUTPUT)] && $::env(VIEW_OUTPUT) eq "sdc"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set reference [lindex [at_mean_arrival clk] 3]
+  if {$reference eq ""} {
+    error "at_mean_arrival found no register on the clock tree of clk"
+  }
+  set late [get_property $reference arrival_max_rise]
+  set early [get_property $reference arrival_min_rise]
+  puts "reference [get_full_name $reference]: $late ps late, $early ps early"
+
+  set channel [open constraints/$mode.sdc]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+  set text {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (\S+) (\S+)$} $line -> direction side budget ports]} {
+      # OpenSTA counts a -max delay from the reference pin's late arrival and a -min delay from its early one
+      set arrival [expr {$side eq "max" ? $late : $early}]
+      set delay [expr {$direction eq "input" ? $budget + $arrival : $budget - $arrival}]
+      lappend text [format "set_%s_delay -clock clk -%s %.3f %s" $direction $side $delay $ports]
+    } elseif {[regexp {^source } $line]} {
+      lappend text "# the budgets count from the clk port, with the clock's arrival at the register nearest the mean arrival"
+      lappend text [format "# (%.3f ps late and %.3f ps early at %s, with the derates above) folded in, so that the netlist with its SPEF" $late $early $process]
+      lappend text "# and the Liberty view of this corner take the same numbers without naming a pin inside the block"
+      lappend text "set_propagated_clock \[get_clocks clk\]"
+    } elseif {[regexp {^set outside } $line]} {
+      continue
+    } elseif {[regexp {outside|mean_arrival|mean_clock_arrival|source|/opt/} $line]} {
+      error "constraints/$mode.sdc line not resolved: $line"
+    } else {
+      lappend text $line
+    }
+  }
+  set channel [open $build/views/$name.sdc w]
+  puts $channel [join $text "\n"]
+  close $channel
+  exit
+}
 
 # write_timing_model counts the SDC's driving cell into every arc and adds the SDC's load to every index
 # of the output tables, and a later set_drive leaves the driving cell in place, so both commands are skipped:
@@ -33,7 +76,6 @@ proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-set name [expr {$mode eq "func" ? "rate_est_$corner" : "rate_est_${mode}_$corner"}]
 if {$delay eq "early"} {
   file mkdir $build/views_lowcap
   write_timing_model -library_name ${name}_lowcap -cell_name rate_est $build/views_lowcap/$name.lib
@@ -51,7 +93,5 @@ if {$corner eq "slow" && $mode eq "func"} {
 
   write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build/views/rate_est.v
   file copy -force $build/6_final.spef $build/views/rate_est.spef
-  file copy -force constraints/func.sdc $build/views/rate_est_func.sdc
-  file copy -force constraints/shift.sdc $build/views/rate_est_shift.sdc
   file copy -force $build/6_final.gds $build/views/rate_est.gds
 }
