@@ -4,7 +4,19 @@ set work [file dirname $views]/[file tail $views]_check
 set platform $::env(FLOW_HOME)/platforms/asap7
 set cells $platform/lib/NLDM
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 2}]
-set checks [expr {[info exists ::env(VIEW_CHECKS)] ? $::env(VIEW_CHECKS) : "lef liberty timing"}]
+set checks [expr {[info exists ::env(VIEW_CHECKS)] ? $::env(VIEW_CHECKS) : "lef liberty sdc timing"}]
+
+# the kit's cell libraries of a corner, as the routed block is timed
+proc block_libraries {process} {
+  set found {}
+  foreach vt {LVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
+      lappend found $::cells/asap7sc7p5t_$name.lib.gz
+    }
+    lappend found $::cells/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  return $found
+}
 
 # timing session of the routed block or of one Liberty view as a one-cell design, started by the check below:
 # it writes the reference register's clock arrival and the worst slacks and the load of every port
@@ -13,11 +25,8 @@ if {[info exists ::env(PORT_SLACKS)]} {
   set process [dict get {slow SS fast FF} $corner]
   if {$design eq "block"} {
     read_db $build/6_final.odb
-    foreach vt {LVT SLVT} {
-      foreach name [list AO_${vt}_${process}_nldm_211120 INVBUF_${vt}_${process}_nldm_220122 OA_${vt}_${process}_nldm_211120 SIMPLE_${vt}_${process}_nldm_211120] {
-        read_liberty $cells/asap7sc7p5t_$name.lib.gz
-      }
-      read_liberty $cells/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    foreach library [block_libraries $process] {
+      read_liberty $library
     }
   } else {
     # a kit library first, so that the SDC is read in ps and fF
@@ -36,8 +45,11 @@ if {[info exists ::env(PORT_SLACKS)]} {
     link_design rate_est_top
   }
 
-  # ideal input drivers, as the views are written; the model is timed under the constraints handed off with it
-  proc set_driving_cell {args} {}
+  # ideal input drivers, as the views are written, except for the block under its SDC in full as sign-off reads it;
+  # the model is timed under the constraints handed off with it
+  if {$condition ne "full"} {
+    proc set_driving_cell {args} {}
+  }
 
   # the nominal timing skips the derates while the SDC is read: write_timing_model writes nominal arcs, and a derate
   # changed after the first timing update releases the case analysis on scan_en
@@ -49,18 +61,22 @@ if {[info exists ::env(PORT_SLACKS)]} {
     proc set_load {args} {}
   }
   set ::clock_tree_built 1
-  read_sdc [expr {$design eq "block" ? "constraints/$mode.sdc" : "$views/rate_est_$mode.sdc"}]
+  read_sdc [expr {$design eq "block" ? "constraints/$mode.sdc" : "[file rootname $late_view].sdc"}]
 
-  # port budgets count from a register at the mean clock arrival in the block, from the clk pin in the model
-  set reference [lindex [at_mean_arrival clk] 3]
+  # port budgets count from a register at the mean clock arrival in the block; the model's SDC has them
+  # moved to the clk pin already
+  set reference ""
   set late 0.0
   set early 0.0
+  if {$design eq "block"} {
+    set reference [lindex [at_mean_arrival clk] 3]
+  }
   if {$reference ne ""} {
     set late [get_property $reference arrival_max_rise]
     set early [get_property $reference arrival_min_rise]
   }
   set channel [open $output w]
-  puts $channel [list reference $late $early]
+  puts $channel [list reference $late $early [expr {$reference eq "" ? "none" : [get_full_name $reference]}]]
   foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {$direction in {input output}} {
@@ -152,9 +168,9 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # inputs that a mode holds by case analysis have no arcs in its view
-proc held_inputs {mode} {
+proc held_inputs {mode {path ""}} {
   set held {}
-  set channel [open constraints/$mode.sdc]
+  set channel [open [expr {$path eq "" ? "constraints/$mode.sdc" : $path}]]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> patterns]} {
       foreach pattern $patterns {
@@ -556,12 +572,12 @@ if {"liberty" in $checks} {
 
 # timing: each view as a one-cell design against the routed block, both under the mode's SDC
 # with ideal input drivers, one session each
-proc session {design mode corner condition output} {
+proc session {design mode corner condition output {script flow/check_views.tcl}} {
   set ::env(PORT_SLACKS) [list $design $mode $corner $condition $output]
   set tool [expr {$design eq "block" ? [list openroad -exit -no_init -threads $::threads] : [list sta -no_init -exit]}]
   set start [clock seconds]
   file delete $output
-  set failed [catch {exec {*}$tool flow/check_views.tcl >& $output.log} error]
+  set failed [catch {exec {*}$tool $script >& $output.log} error]
   unset ::env(PORT_SLACKS)
   if {$failed || ![file exists $output]} {
     return [list 0 "$design session for $mode $corner failed, log in $output.log"]
@@ -580,7 +596,7 @@ proc session {design mode corner condition output} {
 
 # the block's budgets start at its reference register, the model's at the clk pin; the block's slacks without
 # the output loads give, for each input, how far the loads move its own paths (coupling)
-proc compare {block_slacks model_slacks unloaded_slacks} {
+proc compare {block_slacks model_slacks unloaded_slacks held} {
   lassign [dict get $block_slacks reference] block_late block_early
   lassign [dict get $model_slacks reference] model_late model_early
   set differences {}
@@ -588,6 +604,12 @@ proc compare {block_slacks model_slacks unloaded_slacks} {
   set untimed {}
   dict for {bit direction} $::bits {
     if {$bit eq "clk"} {
+      continue
+    }
+    # the model's SDC holds the case analysis without sign-off's mid-SDC timing update, so its slack property of
+    # a held port reads the input delay against a zero required time; such a port has no arc in the model
+    if {$bit in $held} {
+      lappend untimed "$bit (held)"
       continue
     }
     if {![dict exists $block_slacks $bit] || ![dict exists $model_slacks $bit] || ![dict exists $unloaded_slacks $bit]} {
@@ -624,6 +646,181 @@ proc compare {block_slacks model_slacks unloaded_slacks} {
 # the block's path and the model's arc this stays under 0.02 ps
 set exact 0.02
 
+# stand-alone views: every command of the SDC must be plain SDC, and the routed block timed under it in a
+# session that loads nothing of sign-off must give the slacks of the mode's SDC as sign-off reads it
+set plain {all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock get_cells get_clocks
+  get_lib_cells get_nets get_pins get_ports set set_case_analysis set_clock_groups set_clock_latency set_clock_uncertainty
+  set_disable_timing set_driving_cell set_false_path set_input_delay set_load set_max_delay set_min_delay
+  set_multicycle_path set_output_delay set_propagated_clock set_timing_derate}
+
+# the view's delays are written to 0.001 ps
+set written 0.0005
+
+# worst setup and hold slack of each port group and direction
+proc group_slacks {slacks held} {
+  set found {}
+  dict for {bit direction} $::bits {
+    if {![dict exists $slacks $bit] || $bit in $held} {
+      continue
+    }
+    regexp {^[^_\[]+_?} $bit group
+    lassign [dict get $slacks $bit] - setup hold
+    foreach check {setup hold} {
+      set slack [set $check]
+      set key [list $group $direction $check]
+      if {$slack ne "INF" && (![dict exists $found $key] || $slack < [dict get $found $key])} {
+        dict set found $key $slack
+      }
+    }
+  }
+  return $found
+}
+
+proc standalone_script {mode corner sdc output} {
+  set lines [list "read_db $::build/6_final.odb"]
+  foreach library [block_libraries [dict get {slow SS fast FF} $corner]] {
+    lappend lines "read_liberty $library"
+  }
+  lappend lines "read_liberty $::cells/fakeram7_256x32.lib" "read_liberty $::cells/fakeram7_128x64.lib" \
+    "read_spef $::build/6_final.spef" "read_sdc $sdc" "set channel \[open $output w\]" \
+    "puts \$channel \[list reference 0.0 0.0 none\]" \
+    "puts \$channel \[list procedures \[llength \[concat \[info commands *mean*arrival*\] \[namespace children :: *clock_arrival*\]\]\]\]" \
+    "foreach port \[get_ports *\] {" \
+    "  set direction \[get_property \$port direction\]" \
+    "  if {\$direction in {input output}} {" \
+    "    puts \$channel \[list \[get_full_name \$port\] \$direction \[get_property \$port slack_max\] \[get_property \$port slack_min\] 0.0 0.0\]" \
+    "  }" \
+    "}" \
+    "close \$channel"
+  return "[join $lines \n]\n"
+}
+
+# the block under each mode's SDC in full, as sign-off reads it, for the SDC items and the models' reference
+proc full_session {mode corner} {
+  if {![info exists ::full_runs($mode,$corner)]} {
+    set ::full_runs($mode,$corner) [session block $mode $corner full $::work/block_full_${mode}_$corner.txt]
+  }
+  return $::full_runs($mode,$corner)
+}
+
+if {"sdc" in $checks} {
+  foreach entry $timed {
+    lassign $entry mode corner name early
+    set full_run [full_session $mode $corner]
+    set sdc $views/$name.sdc
+    set text ""
+    if {[file exists $sdc]} {
+      set channel [open $sdc]
+      set text [read $channel]
+      close $channel
+    }
+    set count 0
+    set foreign {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      foreach {- word} [regexp -all -inline {(?:^|[\[;])\s*([^\s\[\]\{\};]+)} $line] {
+        incr count
+        if {$word ni $plain} {
+          lappend foreign $word
+        }
+      }
+      if {[string first "\{*\}" $line] >= 0} {
+        lappend foreign "\{*\}"
+      }
+    }
+    set sources [regexp -all {\msource\M} $text]
+    set paths [regexp -all {/opt/signoff} $text]
+    judge [expr {$count > 0 && ![llength $foreign] && !$sources && !$paths}] \
+      "$name.sdc: [expr {[file exists $sdc] ? "$count commands" : "missing"}], [llength [lsort -unique $foreign]] not plain SDC[expr {[llength $foreign] ? " ([sample [lsort -unique $foreign]])" : ""}],\
+       'source' $sources times, /opt/signoff $paths times"
+
+    # the session's script is written here, so that its whole input can be read for sign-off references
+    set output $work/block_alone_${mode}_$corner.txt
+    set script [standalone_script $mode $corner $sdc $output]
+    set channel [open $work/block_alone_${mode}_$corner.tcl w]
+    puts -nonewline $channel $script
+    close $channel
+    set clean [expr {![regexp {/opt/signoff|\msource\M} $script]}]
+    set alone_run [session block $mode $corner alone $output $work/block_alone_${mode}_$corner.tcl]
+    if {![lindex $full_run 0] || ![lindex $alone_run 0] || ![dict exists [lindex $alone_run 1] procedures]} {
+      judge 0 "$name.sdc alone against constraints/$mode.sdc, $mode $corner: [lindex $full_run 1] [lindex $alone_run 1]"
+    } else {
+      set full [lindex $full_run 1]
+      set alone [lindex $alone_run 1]
+      set beyond {}
+      set one_sided {}
+      set untimed {}
+      set worst {0 none}
+      # a port held by case analysis has no path under either SDC, but its slack property reads INF after sign-off's
+      # mid-SDC timing update and the input delay against a zero required time without it, so it is left out
+      set held [held_inputs $mode]
+      set view_held [expr {[file exists $sdc] ? [held_inputs $mode $sdc] : {}}]
+      dict for {bit direction} $bits {
+        if {$bit in $held} {
+          continue
+        }
+        if {![dict exists $full $bit] || ![dict exists $alone $bit]} {
+          lappend one_sided "$bit (missing)"
+          continue
+        }
+        lassign [dict get $full $bit] - full_setup full_hold
+        lassign [dict get $alone $bit] - alone_setup alone_hold
+        foreach check {setup hold} {
+          set theirs [set full_$check]
+          set own [set alone_$check]
+          if {"INF" in [list $theirs $own]} {
+            if {$theirs ne $own} {
+              lappend one_sided "$bit $check ([expr {$own eq "INF" ? "view" : "constraints"}] untimed)"
+            } elseif {$check eq "setup"} {
+              lappend untimed $bit
+            }
+            continue
+          }
+          set difference [expr {$own - $theirs}]
+          if {abs($difference) > abs([lindex $worst 0])} {
+            set worst [list $difference "$bit $check"]
+          }
+          if {abs($difference) > $exact + $written} {
+            lappend beyond [list [expr {abs($difference)}] [format "%s %s %+.3f" $bit $check $difference]]
+          }
+        }
+      }
+      set beyond [lmap item [lsort -real -decreasing -index 0 $beyond] {lindex $item 1}]
+      set own_groups [group_slacks $alone $held]
+      set their_groups [group_slacks $full $held]
+      set table {}
+      foreach key [lsort -unique [lmap key [dict keys $their_groups] {lrange $key 0 1}]] {
+        set figures {}
+        foreach check {setup hold} {
+          foreach groups [list $own_groups $their_groups] {
+            set figure none
+            if {[dict exists $groups [concat $key $check]]} {
+              set figure [format %+.2f [dict get $groups [concat $key $check]]]
+            }
+            lappend figures $figure
+          }
+        }
+        lappend table [format "%s %s setup %s/%s hold %s/%s" {*}$key {*}$figures]
+      }
+      lassign [dict get $full reference] late_arrival early_arrival pin
+      set procedures [dict get $alone procedures]
+      judge [expr {$clean && $procedures == 0 && $pin ne "none" && [lsort $held] eq [lsort $view_held] && ![llength $beyond] && ![llength $one_sided]}] \
+        "$name.sdc alone against constraints/$mode.sdc, routed block, $mode $corner: worst slack in ps of each port group\
+         and direction, under the view/under constraints/$mode.sdc: [join $table {, }];\
+         largest difference [format %+.4f [lindex $worst 0]] ps at [lindex $worst 1] (bound [format %.4f [expr {$exact + $written}]]),\
+         [llength $beyond] port checks beyond it[expr {[llength $beyond] ? ", largest first: [sample $beyond]" : ""}];\
+         timed under one only: [expr {[llength $one_sided] ? [sample $one_sided] : "none"}];\
+         untimed under both: [expr {[llength $untimed] ? [sample $untimed] : "none"}];\
+         held by case analysis: [expr {[llength $held] ? [join $held { }] : "none"}] in constraints/$mode.sdc and [expr {[llength $view_held] ? [join $view_held { }] : "none"}] in the view;\
+         reference register $pin at [format %.3f $late_arrival] and [format %.3f $early_arrival] ps late and early;\
+         session script [expr {$clean ? "without" : "WITH"}] source or sign-off path, $procedures sign-off procedures loaded;\
+         sessions [lindex $full_run 2] and [lindex $alone_run 2] s"
+    }
+  }
+}
+
 if {"timing" in $checks} {
   set channel [open $work/rate_est_top.v w]
   puts $channel "module rate_est_top ([join [dict keys $ports] {, }]);"
@@ -639,18 +836,21 @@ if {"timing" in $checks} {
 
   foreach entry $timed {
     lassign $entry mode corner name early
+    set full_run [full_session $mode $corner]
     set block_run [session block $mode $corner nominal $work/block_${mode}_$corner.txt]
     set unloaded_run [session block $mode $corner unloaded $work/block_unloaded_${mode}_$corner.txt]
     set derated_run [session block $mode $corner derated $work/block_derated_${mode}_$corner.txt]
     set model_run [session [list $views/$name.lib $views/$early.lib] $mode $corner nominal $work/model_${mode}_$corner.txt]
-    if {![lindex $block_run 0] || ![lindex $unloaded_run 0] || ![lindex $derated_run 0] || ![lindex $model_run 0]} {
-      judge 0 "$name.lib and $early.lib against the routed block: [lindex $block_run 1] [lindex $unloaded_run 1] [lindex $derated_run 1] [lindex $model_run 1]"
+    if {![lindex $full_run 0] || ![lindex $block_run 0] || ![lindex $unloaded_run 0] || ![lindex $derated_run 0] || ![lindex $model_run 0]} {
+      judge 0 "$name.lib and $early.lib against the routed block: [lindex $full_run 1] [lindex $block_run 1] [lindex $unloaded_run 1] [lindex $derated_run 1] [lindex $model_run 1]"
       continue
     }
-    set model_slacks [lindex $model_run 1]
+
+    # the model's SDC has the reference register's arrivals of the SDC in full folded into its budgets
+    set model_slacks [dict replace [lindex $model_run 1] reference [dict get [lindex $full_run 1] reference]]
     set unloaded_slacks [lindex $unloaded_run 1]
-    set nominal [compare [lindex $block_run 1] $model_slacks $unloaded_slacks]
-    set derated [compare [lindex $derated_run 1] $model_slacks $unloaded_slacks]
+    set nominal [compare [lindex $block_run 1] $model_slacks $unloaded_slacks [held_inputs $mode]]
+    set derated [compare [lindex $derated_run 1] $model_slacks $unloaded_slacks [held_inputs $mode]]
 
     # exactness: the nominal model against the block without derates
     set beyond {}
