@@ -628,10 +628,13 @@ for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and
      - OpenROAD's extraction of the final wires with the platform's
        rules, one set for every corner
      - every corner
-   * - ``rate_est_func.sdc``, ``rate_est_shift.sdc``
-     - constraints
-     - copies of the block's constraints
-     - ``func``, ``shift``
+   * - ``rate_est_slow.sdc``, ``rate_est_fast.sdc``,
+       ``rate_est_shift_slow.sdc``, ``rate_est_shift_fast.sdc``
+     - constraints, one for each Liberty view of the same name
+     - the block's constraints read in full in a session of the mode and
+       corner, written again as plain SDC with each budget counted from
+       the ``clk`` pin
+     - SS and FF, ``func`` and ``shift``
    * - ``rate_est.gds``
      - layout
      - KLayout stream with the kit's cells as instances and the SRAMs as
@@ -651,10 +654,20 @@ The SRAMs are the platform's ``fakeram7_256x32`` and ``fakeram7_128x64``.
 The kit has no layout for them, and the GDS holds their outlines only.
 Their timing views are typical only and carry a 10% derate in the constraints,
 so every timing figure of a path through an SRAM is an estimate, as are
-the power and the IR drop. The constraint views source the SDC procedures
-of the sign-off command (``at_mean_arrival``), which place each budget at
-the mean register clock arrival. They can therefore be read only where the
-sign-off command is installed and with the block's clock tree in place.
+the power and the IR drop.
+
+The constraint views are plain SDC and need no other file. The block's
+budgets count from a register near the mean clock arrival, which sign-off
+picks at each corner (section Clock and reset). In the views, that register's late
+and early clock arrival under the constraints is folded into each delay,
+so the budgets count from the ``clk`` pin: 367.870 ps late and 319.081 ps
+early at SS, and 215.613 ps and 188.414 ps at FF, with the constraints'
+driver on ``clk`` and their 5% derates. A ``-max`` input delay of 350 ps
+thus reads 717.870 ps at SS, and a ``-max`` output delay of 400 ps reads
+32.130 ps. The views set ``clk`` propagated, and their numbers hold only
+with the block's own clock tree and the constraints' derates. Timed flat with the netlist and SPEF, the block gives the same
+port slacks under a view as under its constraints within 0.0205 ps (view
+check, SDC items).
 
 View check
 ----------

@@ -936,16 +936,26 @@ as a pair, the late view for max and the early view for min (in OpenSTA,
      - both
      - both
      - not read
-   * - rate_est_func.sdc
-     - constraints of ``func``
+   * - rate_est_slow.sdc
+     - constraints of ``func``, budgets counted from ``clk``
      - ``func``
-     - both
-     - timing item, for the models
-   * - rate_est_shift.sdc
-     - constraints of ``shift``
+     - SS
+     - SDC items, and timing item for the models
+   * - rate_est_fast.sdc
+     - constraints of ``func``, budgets counted from ``clk``
+     - ``func``
+     - FF
+     - SDC items, and timing item for the models
+   * - rate_est_shift_slow.sdc
+     - constraints of ``shift``, budgets counted from ``clk``
      - ``shift``
-     - both
-     - timing item, for the models
+     - SS
+     - SDC items, and timing item for the models
+   * - rate_est_shift_fast.sdc
+     - constraints of ``shift``, budgets counted from ``clk``
+     - ``shift``
+     - FF
+     - SDC items, and timing item for the models
    * - rate_est.gds
      - layout, with the SRAMs as empty cells
      - both
@@ -999,10 +1009,48 @@ would make its hold arcs optimistic.
 The early view holds only the capacitance spread. It is a nominal model
 like the late one, and the derate margins below apply to both.
 
+Constraint views
+----------------
+
+Each Liberty view has an SDC of the same name, which a timer reads without
+the sign-off command and its procedures. The block's constraints count
+every port budget from the clock arrival at the register that
+``at_mean_arrival`` picks, the register nearest the mean arrival at the
+corner of the session. That register and its arrival differ by corner, so
+the view names no pin inside the block. Instead, views.tcl reads the
+mode's SDC in full, as sign-off does, in a session of one mode and corner
+on the final SPEF (``VIEW_OUTPUT=sdc``, four sessions in the views stage
+that writes the abstract), and writes it again with the register's rising
+clock arrival folded into each delay. OpenSTA counts a ``-max`` delay from
+the late arrival at the reference pin and a ``-min`` delay from the early
+one, so the late arrival is added to each ``-max`` input delay and taken
+from each ``-max`` output delay, and the early arrival likewise for
+``-min``. The arrivals include the constraints' driving cell on ``clk`` and
+their derates. The view sets ``clk`` propagated, since the numbers hold only
+with the block's own clock tree, and its delays are written to 0.001 ps.
+The same numbers serve the netlist with its SPEF and the Liberty view of
+the corner, whose ``clk`` pin is the block's.
+
+.. list-table:: Clock arrival folded into the budgets, release 1.1 database
+   :header-rows: 1
+
+   * - corner
+     - reference register
+     - late (ps)
+     - early (ps)
+   * - SS
+     - ``u_cost.set_counts[1][558]$_DFFE_PP_``
+     - 367.870
+     - 319.081
+   * - FF
+     - ``u_color.s3_color[64]$_DFFE_PP_``
+     - 215.613
+     - 188.414
+
 View check
 ----------
 
-The check has three groups of items, each printed as one ``pass:`` or
+The check has four groups of items, each printed as one ``pass:`` or
 ``FAIL:`` line. The abstract must have:
 
 - the frozen die as its size (150.174 x 225.261 um) and class BLOCK,
@@ -1031,6 +1079,26 @@ Each Liberty view, late and early, must be read in full, and must have:
   (all but ``clk`` and the inputs that the mode's case analysis holds), and
   a rising-edge arc from ``clk`` on every output.
 
+Each SDC view must hold only plain SDC commands (``set``, ``create_clock``,
+``set_*`` and ``get_*`` commands of timing constraints, ``all_inputs`` and
+the like), so that nothing is read from outside the views folder, and the
+words ``source`` and ``/opt/signoff`` must not appear in it at all. The
+routed block (6_final.odb with 6_final.spef) is then timed under the view in
+a fresh openroad session whose script the check writes into its own folder
+and searches for the same two words, and under the mode's SDC in full, as
+sign-off reads it (driving cells, loads and derates included), in another.
+The first session must have no sign-off procedure loaded after the SDC is
+read. The item prints, for each port group and direction, the worst setup
+and hold slack under the view next to that under the mode's SDC, and fails
+when a port's slack differs by more than 0.0205 ps: the timer's arithmetic
+(0.02 ps, derived below) plus half of the 0.001 ps to which the view's
+delays are written. A port that case analysis holds (``scan_en`` in
+``func``) has no path under either SDC, but its slack property reads INF
+after the timing update that ``at_mean_arrival`` makes in the middle of the
+SDC and the input delay against a zero required time without it. It is
+therefore left out, and the view must hold the same ports by case analysis
+as the mode's SDC.
+
 For the timing items each pair of views is timed as a one-cell design under
 the SDC handed off with it, the late view read for max and the early view
 for min, and the routed block (6_final.odb with 6_final.spef) under the same
@@ -1039,11 +1107,15 @@ input drivers (the SDC's ``set_driving_cell`` skipped, as when the views are
 written) and propagated clocks. The views are nominal models, since
 write_timing_model leaves the derates out, so both sessions skip the SDC's
 derates for the comparison. The block's port budgets count from the clock
-arrival at the register that ``at_mean_arrival`` picks, the model's from its
-``clk`` pin, so the block's slack at a port is compared with the model's
-less that register's late arrival (input setup), plus its early arrival
-(input hold), plus its late arrival (output setup) or less its early arrival
-(output hold). A port fails when the two differ by more than its bound,
+arrival at the register that ``at_mean_arrival`` picks in that session,
+which has no derates and an ideal driver on ``clk``. The model's budgets
+count from the same register's arrival under the SDC in full, which the
+view holds as numbers, so the block's slack at a port is compared with the
+model's less the difference of the two late arrivals (input setup), plus
+that of the early arrivals (input hold), plus that of the late arrivals
+(output setup) or less that of the early arrivals (output hold). A port
+that case analysis holds has no arc in the model and is left out, as in
+the SDC items. A port fails when the two differ by more than its bound,
 which is derived from how the model is made:
 
 - 0.02 ps on every port for the timer's arithmetic. Arrivals and slacks
