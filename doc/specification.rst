@@ -855,7 +855,9 @@ ABC's fan-out buffering. The RTL is frozen again at commit ac0965b. Its
 synthesis gives 68,961 cells, 68,952 of them logic cells with 12,979
 flip-flops and 6 clock gates, and 9,578.5 um2 of standard cells (run
 record 19). The outline stays at die 150.174 x 225.261 um, which the
-smaller netlist fills to 49.3% at the start.
+smaller netlist fills to 49.3% at the start. The floorplan check therefore
+holds the starting utilization to at most 52.5%, the 52% that sized the
+outline with its tolerance, rather than to 52% within 0.5.
 
 Build repeatability
 ===================

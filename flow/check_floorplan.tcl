@@ -30,7 +30,8 @@ proc area_of {insts} {
   return $area
 }
 
-# starting utilization, before scan and repair and without the taps, as the outline was sized
+# starting utilization, before scan and repair and without the taps, as the outline was sized. The outline was
+# sized at 52% for the netlist of the first freeze and stays frozen, so a smaller netlist may fill it less.
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start
 set start_block [[$start_db getChip] getBlock]
@@ -38,7 +39,7 @@ set dbu [$start_block getDbUnitsPerMicron]
 set core [$start_block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * [area_of [$start_block getInsts]] / $core_area}]
-judge [expr {abs($utilization - 52.0) <= 0.5}] [format "starting utilization %.2f%% (52%% within 0.5)" $utilization]
+judge [expr {$utilization <= 52.5}] [format "starting utilization %.2f%% (at most 52.5%%, the frozen outline's 52%% within 0.5)" $utilization]
 
 read_db $placed
 set block [ord::get_db_block]
