@@ -135,7 +135,6 @@ module index_cost #(
   logic                          fill_ptr;
   logic                          start_ptr;
   logic                          cost_set;
-  logic                          read_chunk;
   logic [3*C-1:0]                xfer_uniform;
 
   always_comb begin
@@ -144,34 +143,24 @@ module index_cost #(
     end
   end
 
-  // each set is clocked only in its load and read cycles. The set being costed rotates by one chunk a read,
-  // so its next chunk is always at the bottom, while its descriptor and uniform-code lengths change only at
-  // the load; the costing takes both into its own registers when it starts.
+  // each set is clocked only in the cycle that loads it, and the costing reads its chunks in place
   logic [SETS-1:0] set_load;
-  logic [SETS-1:0] set_shift;
   logic [SETS-1:0] set_clk;
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
     assign set_load[set] = xfer & (fill_ptr == 1'(set));
-    assign set_shift[set] = read_chunk & (cost_set == 1'(set));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (set_load[set] | set_shift[set]),
+      .enable      (set_load[set]),
       .test_enable (test_enable),
       .gated_clk   (set_clk[set])
     );
 
     always_ff @(posedge set_clk[set]) begin
-      if (set_load[set]) begin
-        set_counts[set] <= counts;
-        set_info[set] <= xfer_info;
-        set_uniform[set] <= xfer_uniform;
-      end else begin
-        for (int k = 0; k < C; k++) begin
-          set_counts[set][k*CAND_W +: CAND_W] <= {set_counts[set][k*CAND_W +: CHUNK_W], set_counts[set][k*CAND_W+CHUNK_W +: CAND_W-CHUNK_W]};
-        end
-      end
+      set_counts[set] <= counts;
+      set_info[set] <= xfer_info;
+      set_uniform[set] <= xfer_uniform;
     end
   end
 
@@ -315,7 +304,6 @@ module index_cost #(
     end
   end
 
-  assign read_chunk = read_valid & (read_step <= LAST_READ);
   assign set_release = read_valid & (read_step == LAST_READ);
 
   // stage 2: costs and counts of four bins, or one byte with a count of one for the size and mode words
@@ -346,7 +334,7 @@ module index_cost #(
       word = table_rdata[k*64 +: 64];
       half = read_step[0] ? word[63:32] : word[31:0];
       data_cost[32*k +: 32] <= {half[31:8], (read_step >= SIZE_STEP) ? word[8*read_byte[3*k +: 3] +: 8] : half[7:0]};
-      data_count[48*k +: 48] <= (read_step >= SIZE_STEP) ? 48'd1 : cost_counts[k*CAND_W +: CHUNK_W];
+      data_count[48*k +: 48] <= (read_step >= SIZE_STEP) ? 48'd1 : cost_counts[k*CAND_W + CHUNK_W*read_step +: CHUNK_W];
     end
   end
 

@@ -20,8 +20,8 @@ module set_gate_probe (
 
 endmodule
 
-// A costing clocks its holding set once to load it and ten times to read its chunks, so after the
-// power-up reset the two set gates pass exactly eleven edges for every map result. With no map result
+// A block's counts are clocked into a holding set once, at its load, so after the power-up reset the two
+// set gates pass exactly one edge for every map result. With no map result
 // outstanding they pass none. Runs with a second reset are checked up to that reset, since a reset
 // abandons blocks in flight.
 module set_gate_check;
@@ -54,9 +54,9 @@ module set_gate_check;
         $display("BENCH FAIL: holding set clock gate open at edge %0d with every map result taken", rate_est_tb.edge_count - 1);
         $error("holding set gate open while idle");
       end
-      if (total() - base_edges != 11 * rate_est_tb.map_results) begin
+      if (total() - base_edges != rate_est_tb.map_results) begin
         $display("BENCH FAIL: holding set gates passed %0d edges for %0d map results, expected %0d",
-                 total() - base_edges, rate_est_tb.map_results, 11 * rate_est_tb.map_results);
+                 total() - base_edges, rate_est_tb.map_results, rate_est_tb.map_results);
         $error("holding set gate edges per result");
       end
       if (rate_est_tb.map_results != reported) begin
