@@ -291,11 +291,13 @@ showed no fault are not listed.
        edge, and costs, the palette size byte and the result id would
        come from the wrong block.
      - high
-     - The descriptor and the uniform-code lengths change only at the
-       load, and the costing copies both when it starts, which the Cost
-       unit section now states. A planted change that lets both follow
-       the descriptor FIFO in the read cycles passed all eleven bench
-       runs, since no step reads them from the set after the start.
+     - The descriptor and the uniform-code lengths changed only at the
+       load in the RTL, and the costing copies both when it starts. A
+       planted change that let both follow the descriptor FIFO in the read
+       cycles passed all eleven bench runs, since no step reads them from
+       the set after the start. The sets are now clocked only at their
+       load and read in place (G3), so nothing in a set changes while it
+       is costed, which the Cost unit section states.
      - every bench run, planted change
    * - G2
      - The plan left three conditions of the fine gates unstated: the
@@ -304,11 +306,67 @@ showed no fault are not listed.
        would miss its load or a read, or load the same counts twice.
      - medium
      - All three hold in the RTL (the counters' busy includes ``xfer``,
-       the cost unit's busy every full set, and ``xfer`` and the
-       read-stage valid are reset), and the Clocking section states them.
-       The extra bench's probe counts the edges of both set gates and
-       fails unless they are exactly eleven for every map result, and
-       none while no map result is outstanding.
+       the cost unit's busy every full set, and ``xfer`` is reset), and
+       the Clocking section states them. The extra bench's probe counts
+       the edges of both set gates and fails unless they are exactly one
+       for every map result, and none while no map result is outstanding.
      - ``bench run workload``, ``mixed``, ``backpressure``, ``reset``
        (holding set gate extra bench)
+   * - G3
+     - With the sets rotating one chunk a read, every bit of a set was a
+       register-to-register path through one multiplexer under the set's
+       own gate, with about 32 ps of clock arrival difference between the
+       leaves at FF. A trial routed block (run 19) gave 1,139 of its hold
+       buffers to these paths.
+     - medium
+     - Each costing step reads its chunk in place through a multiplexer of
+       the set and the step, so a set is clocked only at its load and its
+       registers take their data from the counters alone.
+     - ``bench run workload``, ``mixed``, ``backpressure``, ``reset``
+       (holding set gate extra bench), run record 21
+
+Review of the index SRAM clock gates
+====================================
+
+The clock gate of each index SRAM half changed the clocking again, so its
+plan was reviewed before its RTL in the same way, through the ``ce``
+register against the gate's latch, back-to-back and same-address
+accesses, read data while the gate is closed, reset, scan shift and
+capture, the physical hookup, and the bank access latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G4
+     - The plan put the gate in place of the SRAM's clock buffer, driving
+       the macro's 25 fF clock pin. An ICGx1 at that load rises in 141 ps
+       with a 291 ps slew at SS and a 187 ps slew at TT, beyond the 60 ps
+       clock slew limit at TT and the macro's 227 ps transition limit, and
+       would clock the macro about 43 ps later at FF, which the macro's
+       50 ps input hold would pay for in delay cells.
+     - high
+     - The SRAM keeps its own buffer at the clock pin, and the gate drives
+       only that buffer's input. The gate is fed one tree level higher
+       than the buffer was, to win back its delay.
+     - run record 21 (hold buffers after the clock tree, clock slew)
+   * - G5
+     - The clock tree script took each SRAM's clock pin off its net and
+       looked for registers on that net afterwards. With the gate, that net
+       is the gate's output, which has no register, and the stage would stop.
+     - low
+     - The script takes the gate's clock pin off the net instead, and hangs
+       the gate on the tree in front of the SRAM's buffer.
+     - run record 21
+   * - G6
+     - The plan said that the gates close from edge A+3. An access issued
+       before the reset still reaches the macro at A+3.
+     - low
+     - The Clocking section says A+4.
+     - four-state reset simulation
 

@@ -376,14 +376,13 @@ read (step 9), ten cycles after its costing starts.
 Each holding set has a clock gate of its own (``u_cost.g_set[0].u_gate``
 and ``u_cost.g_set[1].u_gate``) in place of a hold multiplexer, so its
 counts, descriptor and uniform-code lengths are clocked only in the cycle
-that loads them (``xfer`` with the fill pointer on the set) and in the ten
-cycles that read its chunks (the read stage of steps 0 to 9 with the
-costing on the set). A load has priority, and every other clocked cycle
-rotates the counts by one chunk. The descriptor and the uniform-code
-lengths change only at the load, and the costing copies both into its own
-registers when it starts, so no later step reads them from the set. The
-sets hold no control state. Whether a set is full is kept in
-``set_full``, which stays on the cost unit's clock with its reset.
+that loads them (``xfer`` with the fill pointer on the set). Step s of a
+costing (0 to 9) reads chunk s of each map's counts in place, through a
+multiplexer of the costed set and the step, so the set does not change
+while it is read. The costing copies the descriptor and the uniform-code
+lengths into its own registers when it starts. The sets hold no control
+state. Whether a set is full is kept in ``set_full``, which stays on the
+cost unit's clock with its reset.
 
 A register table access uses the port for one cycle. It is granted in a
 cycle when the port is idle or in step 11 of a costing, and a waiting
@@ -571,8 +570,12 @@ the tree root sits at the band center. The tree is balanced on the
 registers with no useful skew, because the registers on port paths must
 arrive within the sign-off window around the mean arrival (the larger of
 5% of the period and 30 ps, so 44 ps). The SRAM clock pins are hung on the
-register tree after its synthesis, so that each SRAM is clocked with its
-bank registers.
+register tree after its synthesis. Each SRAM has a buffer of its own at its
+clock pin, fed two tree levels above the leaf of its nearest bank register,
+so it is clocked ahead of the registers that launch into it. Its inputs
+have a 50 ps hold time and over 300 ps of setup slack, and its read data
+gains from the earlier clock. An index SRAM's clock gate sits in front of
+that buffer and is fed one level higher still.
 
 Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
 is the OR of the unit's own busy signal, the signals that offer it work,
@@ -599,21 +602,28 @@ so every gate is open while ``scan_en`` is high and every register shifts.
 =============================  ==========================  ==========================================
 fine gate                      registers                   enable
 =============================  ==========================  ==========================================
-``u_cost.g_set[0].u_gate``     holding set 0               ``xfer`` with fill pointer 0, or a chunk
-                                                           read of set 0
-``u_cost.g_set[1].u_gate``     holding set 1               ``xfer`` with fill pointer 1, or a chunk
-                                                           read of set 1
+``u_cost.g_set[0].u_gate``     holding set 0               ``xfer`` with fill pointer 0
+``u_cost.g_set[1].u_gate``     holding set 1               ``xfer`` with fill pointer 1
+``u_sram_half0.u_gate``,       the index SRAM half          the half's ``ce`` register
+``u_sram_half1.u_gate``        (in each of the 8 banks)
 =============================  ==========================  ==========================================
+
+Each index SRAM half has a gate in its wrapper, because the macro's
+clock pin draws its energy on every edge whether ``ce_in`` is high or
+not. The half's ``ce`` register is set in the cycle before the access, so
+the gate passes exactly the edges at which the macro samples an access,
+and the macro holds its read data between them. The gate sits between the
+tree and the SRAM's own clock buffer, which drives the macro's pin
+(Memories). ``ce`` is reset, so from edge A+4 the gates pass no edge. The
+cost-table SRAMs are not gated.
 
 A gate's enable is sampled by the cell's latch while ``clk`` is low, so
 it must settle within the cycle before the edge it opens. Both fine
-enables come from registers of the cost unit and of the symbol counters
-through a few gates. The coarse gates are open whenever a fine gate must
-pass an edge: ``xfer`` is part of the counters' busy, which keeps the walk
-gate open while ``xfer`` is high, and the cost unit's busy includes every
-full set, so ``u_gate_cost`` is open for the load and for every read.
-``xfer`` and the read-stage valid are reset, so both fine enables are low
-from edge A+3.
+enables come from ``xfer`` and the fill pointer through one gate. The
+coarse gates are open whenever a fine gate must pass an edge: ``xfer`` is
+part of the counters' busy, which keeps the walk gate open while ``xfer``
+is high, and part of the cost unit's enable. ``xfer`` and the fill pointer
+are reset, so both fine enables are low from edge A+3.
 
 Scan
 ====

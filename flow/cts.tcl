@@ -25,11 +25,24 @@ foreach inst [$block getInsts] {
     dict lappend register_nets [$net getName] $inst
   }
 }
+# an index SRAM's clock comes through a clock gate of its own, whose clock pin leaves the net instead
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $inst [[$iterm getNet] getName]]
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne ""} {
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        error "cts: the clock gate of [$inst getName] drives other pins"
+      }
+      set iterm [$gate findITerm CLK]
+    }
+    lappend sram_clocks [list $inst [[$iterm getNet] getName] $gate]
     $iterm disconnect
   }
 }
@@ -50,12 +63,14 @@ puts "scan repair: [expr {[clock seconds] - $start}] s"
 # each SRAM gets a leaf buffer of its own: a copy of the buffer that drives the nearest register of its
 # own clock (a bank register beside it), placed at the SRAM's clock pin. It is fed from the net two levels
 # above that leaf's parent, never above a clock gate, so the SRAM is clocked two tree levels ahead of its bank
-# registers. Fed from the leaf's parent, the SRAMs were clocked about 39 ps after
+# registers. An SRAM's own clock gate goes between that net and the buffer, one level higher still, since an
+# ICGx1 cannot drive the macro's clock pin at the slew limit. Fed from the leaf's parent, the SRAMs were
+# clocked about 39 ps after
 # the registers that launch into them, which with the macros' 50 ps hold time took 529 hold buffers, while
 # their inputs had over 300 ps of setup slack and their outputs gain from the earlier clock.
 set sram_index 0
 foreach entry $sram_clocks {
-  lassign $entry sram name
+  lassign $entry sram name gate
   set pin [[$sram findITerm clk] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -79,7 +94,7 @@ foreach entry $sram_clocks {
     error "cts: the leaf of [$best getName] is not driven by a clock buffer"
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < ($gate eq "" ? 2 : 3)} {incr level} {
     set parent_driver ""
     foreach iterm [$parent getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -94,8 +109,16 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_index"]
   set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $parent
+  } else {
+    set gated [[$sram findITerm clk] getNet]
+    $gated setSigType CLOCK
+    [$sram findITerm clk] disconnect
+    [$buffer findITerm A] connect $gated
+    [$gate findITerm CLK] connect $parent
+  }
   [$sram findITerm clk] connect $net
   # one micron outside the macro's pin edge, which faces west or east as the macro is mirrored;
   # the detailed placer legalizes it
@@ -109,6 +132,9 @@ foreach entry $sram_clocks {
   }
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
+  if {$gate ne ""} {
+    $gate setLocation $bx [expr {$y + [[$buffer getMaster] getHeight]}]
+  }
   puts "[$sram getName] clock from [$buffer getName] on [$parent getName], beside the leaf of [$best getName]"
   incr sram_index
 }

@@ -3,6 +3,7 @@ module index_bank #(
 ) (
   input  logic           clk,
   input  logic           rst,
+  input  logic           test_enable,
   input  logic           rd_en,
   input  logic           rd_half,
   input  logic           rd_row,
@@ -43,21 +44,23 @@ module index_bank #(
   end
 
   sram_256x32 u_sram_half0 (
-    .clk   (clk),
-    .ce    (ce[0]),
-    .we    (we[0]),
-    .addr  (addr[0]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[0]),
+    .we          (we[0]),
+    .addr        (addr[0]),
+    .wdata       (wdata[0]),
+    .rdata       (rdata[0])
   );
 
   sram_256x32 u_sram_half1 (
-    .clk   (clk),
-    .ce    (ce[1]),
-    .we    (we[1]),
-    .addr  (addr[1]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[1]),
+    .we          (we[1]),
+    .addr        (addr[1]),
+    .wdata       (wdata[1]),
+    .rdata       (rdata[1])
   );
 
   // read tracking through stages 2 and 3

@@ -329,17 +329,18 @@ module rate_est #(
     index_bank #(
       .C (C)
     ) u_bank (
-      .clk     (clk),
-      .rst     (rst_unit[0]),
-      .rd_en   (rd_en[bank]),
-      .rd_half (rd_half),
-      .rd_row  (rd_row[bank]),
-      .rd_addr (rd_addr[bank*8 +: 8]),
-      .wr_en   (wr_en[bank]),
-      .wr_half (wr_half),
-      .wr_addr (wr_addr),
-      .wr_data ({{(32-WORD_W){1'b0}}, wr_col_data[(bank%4)*WORD_W +: WORD_W]}),
-      .rd_data (bank_data[bank*PIX_W +: PIX_W])
+      .clk         (clk),
+      .rst         (rst_unit[0]),
+      .test_enable (scan_en),
+      .rd_en       (rd_en[bank]),
+      .rd_half     (rd_half),
+      .rd_row      (rd_row[bank]),
+      .rd_addr     (rd_addr[bank*8 +: 8]),
+      .wr_en       (wr_en[bank]),
+      .wr_half     (wr_half),
+      .wr_addr     (wr_addr),
+      .wr_data     ({{(32-WORD_W){1'b0}}, wr_col_data[(bank%4)*WORD_W +: WORD_W]}),
+      .rd_data     (bank_data[bank*PIX_W +: PIX_W])
     );
   end
 
