@@ -66,7 +66,8 @@ set channel_width 5.0
 set bank_x0 [expr {$core_x0 + ceil($strip_width / $site_width) * $site_width}]
 set bank_pitch [expr {ceil((2 * 8.36 + $channel_width) / $site_width) * $site_width}]
 foreach inst [$block getInsts] {
-  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram_half(\d)} [$inst getName] -> bank half]} {
+  if {![[$inst getMaster] isBlock]
+      || ![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram_half(\d)} [$inst getName] -> bank half]} {
     continue
   }
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
