@@ -859,13 +859,14 @@ The freeze was reopened for the power and area recovery of release 1.2.
 Release 1.1 synthesized to 80,430 cells, with 9,121 inverters, 5,771
 fan-out buffers from synthesis and a hold multiplexer on every bit of the
 two holding sets, and its hold repair took 4,742 delay cells (run record
-18). The RTL change is the pair of holding set clock gates (Cost unit,
-Clocking), with the synthesis change that maps the flat design without
-ABC's fan-out buffering. The RTL is frozen again at commit ac0965b. Its
-synthesis gives 68,961 cells, 68,952 of them logic cells with 12,979
-flip-flops and 6 clock gates, and 9,578.5 um2 of standard cells (run
-record 19). The outline stays at die 150.174 x 225.261 um, which the
-smaller netlist fills to 49.3% at the start. The floorplan check therefore
+18). The RTL change is the clock gating of the two holding sets (Cost unit,
+Clocking), which are now read in place, and of the 16 index SRAM halves,
+with the synthesis change that maps the flat design without ABC's fan-out
+buffering. The RTL is frozen again at commit 2005368. Its synthesis gives
+68,040 cells, 68,031 of them logic cells with 12,979 flip-flops and 22
+clock gates, and 9,388.2 um2 of standard cells (run record 21). The
+outline stays at die 150.174 x 225.261 um, which the smaller netlist fills
+to 48.7% at the start. The floorplan check therefore
 holds the starting utilization to at most 52.5%, the 52% that sized the
 outline with its tolerance, rather than to 52% within 0.5.
 
