@@ -31,15 +31,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
     set gate ""
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set gate [$driver getInst]
+    if {[llength [[$iterm getNet] getITerms]] == 2} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
       }
     }
     if {$gate ne ""} {
-      if {[llength [[$iterm getNet] getITerms]] != 2} {
-        error "cts: the clock gate of [$inst getName] drives other pins"
-      }
       set iterm [$gate findITerm CLK]
     }
     lappend sram_clocks [list $inst [[$iterm getNet] getName] $gate]
