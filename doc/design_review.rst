@@ -321,7 +321,10 @@ showed no fault are not listed.
      - medium
      - Each costing step reads its chunk in place through a multiplexer of
        the set and the step, so a set is clocked only at its load and its
-       registers take their data from the counters alone.
+       registers take their data from the counters alone. The set gates
+       take the ungated clock, since behind the cost unit's gate they were
+       a second gate level, which the tree builder balanced by clocking
+       the ungated registers later (run records 20 and 21).
      - ``bench run workload``, ``mixed``, ``backpressure``, ``reset``
        (holding set gate extra bench), run record 21
 

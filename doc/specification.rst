@@ -580,9 +580,10 @@ that buffer and is fed one level higher still.
 Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
 is the OR of the unit's own busy signal, the signals that offer it work,
 and ``gate_force``, which is high while the reset tree is asserted.
-Two fine gates inside the cost unit, behind ``u_gate_cost``, clock the
-holding sets (Cost unit). Their enables are the set's load and read
-cycles alone. They need no ``gate_force``, because the sets have no reset.
+Two fine gates inside the cost unit clock the holding sets (Cost unit).
+They take the ungated clock rather than the cost unit's, so that the tree
+has one gate level everywhere, and their enables are the sets' loads
+alone. They need no ``gate_force``, because the sets have no reset.
 
 ==================  ==================================  =========================================
 gate                units                               enable
@@ -619,11 +620,10 @@ cost-table SRAMs are not gated.
 
 A gate's enable is sampled by the cell's latch while ``clk`` is low, so
 it must settle within the cycle before the edge it opens. Both fine
-enables come from ``xfer`` and the fill pointer through one gate. The
-coarse gates are open whenever a fine gate must pass an edge: ``xfer`` is
-part of the counters' busy, which keeps the walk gate open while ``xfer``
-is high, and part of the cost unit's enable. ``xfer`` and the fill pointer
-are reset, so both fine enables are low from edge A+3.
+enables come from ``xfer`` and the fill pointer through one gate. ``xfer``
+is part of the counters' busy, which keeps the walk gate open while
+``xfer`` is high, so the counts are stable at the load. ``xfer`` and the
+fill pointer are reset, so both fine enables are low from edge A+3.
 
 Scan
 ====

@@ -2,6 +2,7 @@ module index_cost #(
   parameter int C = 4
 ) (
   input  logic              clk,
+  input  logic              free_clk,
   input  logic              rst,
   input  logic              test_enable,
   output logic              walk_allow,
@@ -143,7 +144,9 @@ module index_cost #(
     end
   end
 
-  // each set is clocked only in the cycle that loads it, and the costing reads its chunks in place
+  // each set is clocked only in the cycle that loads it, and the costing reads its chunks in place. Its gate
+  // takes the ungated clock, since a gate behind the unit's gate put a second gate level into the tree, which
+  // the tree builder balanced by delaying the ungated registers.
   logic [SETS-1:0] set_load;
   logic [SETS-1:0] set_clk;
 
@@ -151,7 +154,7 @@ module index_cost #(
     assign set_load[set] = xfer & (fill_ptr == 1'(set));
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (free_clk),
       .enable      (set_load[set]),
       .test_enable (test_enable),
       .gated_clk   (set_clk[set])

@@ -445,6 +445,7 @@ module rate_est #(
     .C (C)
   ) u_cost (
     .clk         (clk_cost),
+    .free_clk    (clk),
     .rst         (rst_unit[2]),
     .test_enable (scan_en),
     .walk_allow  (walk_allow),
