@@ -635,7 +635,9 @@ flip-flop by its scan twin and ties scan enable to ``scan_en``. The chains
 are stitched once the clock tree is built. Each chain takes one of eight
 equal bands of the flip-flops by x position and walks the clock tree
 inside it, leaf by leaf, each branch entered at its first flip-flop in a
-serpentine of the band from its north end. A hop between two flip-flops of
+serpentine of the band from its north end. Each chain ends at its
+north-most flip-flop, beside ``scan_out``, because the path to
+``scan_out`` is timed in ``func`` as well. A hop between two flip-flops of
 one leaf holds without delay cells, while a hop between leaves holds only
 through the common part of their clock paths. The flip-flops are mapped to
 DFFHQN cells only, because DFFHQx4 has no scan twin. The kit's scan

@@ -108,10 +108,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order [lmap entry [lsort -command compare_keys $keyed] {lindex $entry 1}]
 
-  # the reset tree's registers never end a chain, so that no reset register also drives scan_out
-  set end [expr {[llength $order] - 1}]
-  while {[string match u_reset.* [[lindex $order $end] getName]]} {
-    incr end -1
+  # the chain ends at its north-most flop, beside scan_out, since scan_out is timed from it in func too; the
+  # reset tree's registers never end a chain, so that no reset register also drives scan_out
+  set end -1
+  set north ""
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {[string match u_reset.* [$inst getName]]} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    if {$north eq "" || $y > $north} {
+      set north $y
+      set end $index
+    }
   }
   set tail [lindex $order $end]
   set order [lreplace $order $end $end]
