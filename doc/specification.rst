@@ -864,7 +864,7 @@ two holding sets, and its hold repair took 4,742 delay cells (run record
 18). The RTL change is the clock gating of the two holding sets (Cost unit,
 Clocking), which are now read in place, and of the 16 index SRAM halves,
 with the synthesis change that maps the flat design without ABC's fan-out
-buffering. The RTL is frozen again at commit 2005368. Its synthesis gives
+buffering. The RTL is frozen again at commit 45d27d1. Its synthesis gives
 68,040 cells, 68,031 of them logic cells with 12,979 flip-flops and 22
 clock gates, and 9,388.2 um2 of standard cells (run record 21). The
 outline stays at die 150.174 x 225.261 um, which the smaller netlist fills

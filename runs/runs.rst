@@ -131,6 +131,36 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 12,352
+   * - 19 trial route, flat synthesis and rotating set gates
+     - 6c6c34c with 9d3e505 and eb10102's stitch
+     - 3
+     - GDS, power and IR drop by sign-off
+     - +12.4 (flow)
+     - 0
+     - +3.3 (flow)
+     - 0
+     - 0 router violations
+     - 9,578 at synthesis
+   * - 20 first recovery RTL
+     - ac0965b
+     - 3
+     - GDS
+     - +23.1 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0
+     - 0 router violations
+     - 9,579 at synthesis
+   * - 21 index SRAM gates, sets read in place
+     - 5ae459a
+     - 3
+     - GDS, sign-off run
+     - +6.9 (sign-off, func SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,496
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

@@ -30,6 +30,20 @@ Release 1.1 replaces release 1.0 (commit 288f38c, runs/15_release_1_0.rst), whos
 | static IR drop | 3% per rail | 2.67% on VDD, 1.52% on VSS, at 128.4 mW (TT, workload) | runs/17_release_1_1.rst |
 | RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 30 of 30 and 20 of 20 | runs/17_release_1_1.rst |
 
+## Toward release 1.2
+
+Release 1.1 stays the current release. To rebuild it, check out commit cca15c9 and run `make signoff`. The main branch carries the power and area recovery toward release 1.2, whose RTL is frozen again at 45d27d1 (the specification's RTL freeze section) and which is not signed off yet. Its goals stand as `[[goal]]` entries in signoff/rate_est.toml, and the hold buffer count is an own script of `make signoff`. The breakdown of release 1.1 that the work starts from is run record 18.
+
+| goal | bound | release 1.1 | best so far | run |
+|---|---|---|---|---|
+| cells of the synthesized netlist (`synth_cells`) | at most 72,000 | 80,430 | 68,040 | runs/21_recovery_gated_srams.rst |
+| power at TT on the workload (`power_mw`) | at most 123 mW | 128.37 mW | 104.91 mW | runs/21_recovery_gated_srams.rst |
+| hold buffers in the final database | at most 2,400 | 4,742 | 2,993, missed | runs/21_recovery_gated_srams.rst |
+| static IR drop (`ir_drop_pct`) | below 2.67% | 2.669% | 1.90% | runs/21_recovery_gated_srams.rst |
+| sign-off | SIGNOFF PASS, setup and hold met in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: port skew of `u_regs.request` 45.6 ps against the 44.45 ps window at SS, and `record` against release 1.1's figures; setup +6.9 ps and hold +6.1 ps met | runs/21_recovery_gated_srams.rst |
+
+What changed: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, and each SRAM's clock buffer is fed two tree levels higher. The hand-off SDC views are plain SDC, one for each Liberty view, and the view check reads them in a session with no sign-off files. The release run of 1.2, from a clean clone with runs/signoff.csv recorded again beforehand, has not been made.
+
 ## Status
 
 Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit through route at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section); the floorplan sets its outline and the floorplan check and the limits hold it.
