@@ -61,6 +61,6 @@ Its goals passed: 68,040 cells, 104.91 mW and 1.90% static IR drop. Setup
 failed on cell area, power, cells and wire length, which it judges
 against release 1.1's runs/signoff.csv, to be recorded again before the
 release run. The port skew miss is one register of the register port,
-45.6 ps after the mean at SS against the 44.45 ps window. The gating
-saved 23.5 mW, most of it in the index SRAMs' clock pins. The layout
+45.6 ps after the mean at SS against the 44.45 ps window. Power fell
+by 23.5 mW from release 1.1, most of it in the index SRAMs' clock pins. The layout
 picture of this run is runs/21_routed.png.
