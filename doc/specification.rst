@@ -575,7 +575,11 @@ clock pin, fed two tree levels above the leaf of its nearest bank register,
 so it is clocked ahead of the registers that launch into it. Its inputs
 have a 50 ps hold time and over 300 ps of setup slack, and its read data
 gains from the earlier clock. An index SRAM's clock gate sits in front of
-that buffer and is fed one level higher still.
+that buffer and is fed one level higher still. The SRAMs of one tap share
+a buffer there, fed from the level above, so that their wires to the bank
+rows load no register's clock: hung on the tap itself, they made the
+ungated registers, the port strip among them, 41 ps later at SS than the
+registers behind the gates.
 
 Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
 is the OR of the unit's own busy signal, the signals that offer it work,

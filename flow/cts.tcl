@@ -68,6 +68,7 @@ puts "scan repair: [expr {[clock seconds] - $start}] s"
 # the registers that launch into them, which with the macros' 50 ps hold time took 529 hold buffers, while
 # their inputs had over 300 ps of setup slack and their outputs gain from the earlier clock.
 set sram_index 0
+set sram_taps [dict create]
 foreach entry $sram_clocks {
   lassign $entry sram name gate
   set pin [[$sram findITerm clk] getBBox]
@@ -105,6 +106,31 @@ foreach entry $sram_clocks {
     }
     set parent [[$parent_driver findITerm A] getNet]
   }
+  # the SRAMs of one tap share a buffer of their own there, fed from the net one level above the tap, so that
+  # their wires to the bank row load neither the tap nor the registers below it
+  if {![dict exists $sram_taps [$parent getName]]} {
+    set tap_driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_driver [$iterm getInst]
+      }
+    }
+    if {$tap_driver eq "" || ![string match BUF* [[$tap_driver getMaster] getName]]} {
+      error "cts: the tap [$parent getName] of [$sram getName] is not driven by a clock buffer"
+    }
+    set tap_index [dict size $sram_taps]
+    set tap_buffer [odb::dbInst_create $block [$tap_driver getMaster] "clkbuf_sram_tap_$tap_index"]
+    set tap_net [odb::dbNet_create $block "clknet_sram_tap_$tap_index"]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm A] connect [[$tap_driver findITerm A] getNet]
+    [$tap_buffer findITerm Y] connect $tap_net
+    lassign [$tap_driver getLocation] tx ty
+    $tap_buffer setLocation $tx [expr {$ty + [[$tap_driver getMaster] getHeight]}]
+    $tap_buffer setPlacementStatus PLACED
+    puts "[$tap_buffer getName] beside [$tap_driver getName], fed from [[[$tap_driver findITerm A] getNet] getName]"
+    dict set sram_taps [$parent getName] $tap_net
+  }
+  set parent [dict get $sram_taps [$parent getName]]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_index"]
   set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
   $net setSigType CLOCK
@@ -137,6 +163,61 @@ foreach entry $sram_clocks {
   puts "[$sram getName] clock from [$buffer getName] on [$parent getName], beside the leaf of [$best getName]"
   incr sram_index
 }
+
+# mean clock arrival at the slow corner of the registers behind each gate and of the ungated ones (clk_regs),
+# on the placement's wire estimate. In run 21, whose SRAM clocks hung on the upper nets of clk_regs and of the
+# cost unit's tree with their wires, the registers of clk_regs (the port strip, the bank registers) were
+# clocked 41 ps (SS) later than without them, and 27 to 40 ps (FF) after those behind the gates on the routed
+# extraction too: the port registers sat late against the mean arrival that the port budgets count from, and
+# the hold repair took the register and port paths between the subtrees.
+proc tree_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend registers $inst
+    } elseif {[string match BUF* $master]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend registers {*}[tree_registers $below]
+      }
+    }
+  }
+  return $registers
+}
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set registers [tree_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers] > 0} {
+      puts [format "%s: %d registers, mean clock arrival %.1f ps (SS)" [$inst getName] [llength $registers] \
+        [mean_arrival $registers]]
+      foreach register $registers {
+        dict set gated $register 1
+      }
+    }
+  }
+}
+set ungated {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated $inst]} {
+    lappend ungated $inst
+  }
+}
+puts [format "ungated: %d registers, mean clock arrival %.1f ps (SS)" [llength $ungated] [mean_arrival $ungated]]
 
 # port budgets now follow the tree
 set ::clock_tree_built 1

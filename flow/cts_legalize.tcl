@@ -18,11 +18,10 @@ check_placement -verbose
 
 write_db $build/5_cts.odb
 
+# timing, and the clock tree on the placement's wire estimate
+estimate_parasitics -placement
 source flow/report_clock.tcl
 report_clock_tree $build/5_cts_clock.rpt
-
-# timing
-estimate_parasitics -placement
 set report $build/5_cts.rpt
 report_tns -max > $report
 report_wns -max >> $report

@@ -36,10 +36,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-# hold margin of 15 ps: with 5 ps here the extracted routed database still missed hold by 0.8 ps (the
-# estimate on global routes read at least 5.8 ps too kind), and sign-off read hold on the earlier
-# routed run at -4.2 ps (FF) and -7.3 ps (SS)
-repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+# hold margin of 10 ps. With 5 ps and no ECO stage, the extracted routed database missed hold by 0.8 ps
+# (the estimate on global routes read at least 5.8 ps too kind); with 15 ps, run 21 ended at +6.1 ps on
+# the extraction and at sign-off alike, and this stage had added 932 hold buffers. The ECO stage repairs
+# what the extraction still shows.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
 set_dont_use {HB*xp67_ASAP7_75t_L}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_congestion_repair.rpt
