@@ -9,6 +9,13 @@ read_db $build/6_route.odb
 source flow/corners.tcl
 
 set ::clock_tree_built 1
+# the route stage's extraction before the SDC, so that the port budgets' reference register is picked nearest
+# the mean arrival on the routed wires, as sign-off picks it; with the SDC read first it was picked on wires
+# without parasitics, and run 22's ECO saw +2.9 ps of hold where sign-off saw -0.75 ps (rst_n, FF)
+# (the extraction drops the router's patches from the database it reads, and a database written after it had
+# 20,000 Min_Area and 19,000 via enclosure markers at sign-off, so the route stage's own extraction is read)
+read_spef -corner slow $build/6_route.spef
+read_spef -corner fast $build/6_route.spef
 read_sdc constraints/func.sdc
 
 # scan_en selects both mux inputs and keeps only its hold check, as in the clock tree stage
@@ -39,19 +46,9 @@ proc timing_report {report} {
   report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 }
 
-# the route stage's extraction, since extract_parasitics drops the router's patches from the database it
-# reads (a database written after it had 20,000 Min_Area and 19,000 via enclosure markers at sign-off)
-read_spef -corner slow $build/6_route.spef
-read_spef -corner fast $build/6_route.spef
 timing_report $build/7_eco_before.rpt
 # slacks in the Liberty's time unit, ps
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# every instance's master and place, to find what the repair changed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 
 # port nets and the cells on them stay as routed: the first run of this stage routed the net of the input
 # port bv_mask[3] again, and detailed route stopped with a segmentation fault after "checkConnectivity
@@ -71,71 +68,94 @@ puts "ECO: [llength $held] port nets and cells on them held as routed"
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
-# only what misses on the extracted parasitics is repaired: sign-off read the routed database of the
-# current flow at the same setup slack as this extraction (+16.7 ps) and at 1.7 ps more hold (+4.9 ps)
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2
-set_dont_use {HB*xp67_ASAP7_75t_L}
-puts "repair: [expr {[clock seconds] - $start}] s"
+# One pass repairs what misses on the current extraction and, after any change, routes the block again.
+# Setup keeps 20 ps: on run 22 the reroute after three hold buffers took 16.4 ps from u_regs.reg_rdata[25] and
+# 33 ps from reg_rdata[2], whose paths share the 66-load read select net5808, by longer wires to its far loads.
+# Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
+proc eco_pass {pass} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
 
-# only new and resized cells move in legalization
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # every instance's master and place, to find what the repair changed
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# nets on changed or moved cells
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved 1
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    lassign [$inst getLocation] nx ny
-    set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 20
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+  puts "ECO pass $pass repair: [expr {[clock seconds] - $::start}] s"
+
+  # only new and resized cells move in legalization
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-  if {$moved} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets on changed or moved cells
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      lassign [$inst getLocation] nx ny
+      set moved [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny}]
+    }
+    if {$moved} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
       }
     }
   }
-}
-puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets changed"
+  puts "ECO pass $pass: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
-# With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
-# violations in its first pass (and once stopped with a segmentation fault). So after any change every
-# signal wire is destroyed and the whole block is routed again on the incremental global routes.
-if {[dict size $nets] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
+  # violations in its first pass (and once stopped with a segmentation fault). So after any change every
+  # signal wire is destroyed and the whole block is routed again on the incremental global routes.
+  if {[dict size $nets] > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental -congestion_report_file $::build/7_eco_congestion_$pass.rpt
+    detailed_route -output_drc $::build/7_eco_drc_$pass.rpt -verbose 1
+    puts "ECO pass $pass route: [expr {[clock seconds] - $::start}] s"
+  } else {
+    global_route -end_incremental
   }
-  global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
-  detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1
-  puts "ECO route: [expr {[clock seconds] - $start}] s"
-} else {
-  global_route -end_incremental
+  return [dict size $nets]
+}
+
+# a second pass repairs what the first pass's route left on its own extraction
+if {[eco_pass 1] > 0} {
+  extract 7_eco_pass1
+  puts [format "after ECO pass 1: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    timing_report $build/7_eco_pass1.rpt
+    eco_pass 2
+  }
 }
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
