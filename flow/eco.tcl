@@ -75,6 +75,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
 proc eco_pass {pass} {
   set block [ord::get_db_block]
+  # the repair builds the changed nets' parasitics from global routes, which a session that read the routed
+  # database does not have: run 22's first setup repair here stopped with RSZ-0074 on a net whose routes reached
+  # 1 of its 4 pins. So the first pass routes every net globally, as the route stage does, before the repair.
+  if {$pass == 1} {
+    global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_global.rpt
+  }
   global_route -start_incremental
 
   # every instance's master and place, to find what the repair changed
