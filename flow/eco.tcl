@@ -75,12 +75,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
 proc eco_pass {pass} {
   set block [ord::get_db_block]
-  # the repair builds the changed nets' parasitics from global routes, which a session that read the routed
-  # database does not have: run 22's first setup repair here stopped with RSZ-0074 on a net whose routes reached
-  # 1 of its 4 pins. So the first pass routes every net globally, as the route stage does, before the repair.
-  if {$pass == 1} {
-    global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_global.rpt
+  # The repair builds the changed nets' parasitics from global routes. A session that read the routed database
+  # takes them from its wires, and run 22's setup repair here stopped with RSZ-0074 on a net whose routes so
+  # taken reached 1 of its 4 pins, with or without a global route of its own first. Since every net is routed
+  # again after a change anyway, the pass clears the signal wires, routes globally as the route stage does and
+  # repairs on those routes, the extraction's parasitics standing for the nets that it leaves alone.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_global_$pass.rpt
   global_route -start_incremental
 
   # every instance's master and place, to find what the repair changed
@@ -137,25 +142,17 @@ proc eco_pass {pass} {
   puts "ECO pass $pass: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
   # With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
-  # violations in its first pass (and once stopped with a segmentation fault). So after any change every
-  # signal wire is destroyed and the whole block is routed again on the incremental global routes.
-  if {[dict size $nets] > 0} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -congestion_report_file $::build/7_eco_congestion_$pass.rpt
-    detailed_route -output_drc $::build/7_eco_drc_$pass.rpt -verbose 1
-    puts "ECO pass $pass route: [expr {[clock seconds] - $::start}] s"
-  } else {
-    global_route -end_incremental
-  }
+  # violations in its first pass (and once stopped with a segmentation fault), so the whole block is routed again.
+  global_route -end_incremental -congestion_report_file $::build/7_eco_congestion_$pass.rpt
+  detailed_route -output_drc $::build/7_eco_drc_$pass.rpt -verbose 1
+  puts "ECO pass $pass route: [expr {[clock seconds] - $::start}] s"
   return [dict size $nets]
 }
 
-# a second pass repairs what the first pass's route left on its own extraction
-if {[eco_pass 1] > 0} {
+# a pass runs when the extraction misses the margins that the repair keeps; a second pass repairs what the
+# first pass's route left on its own extraction
+if {[sta::worst_slack -max] < 20 || [sta::worst_slack -min] < 2} {
+  eco_pass 1
   extract 7_eco_pass1
   puts [format "after ECO pass 1: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
