@@ -75,25 +75,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
 proc eco_pass {pass} {
   set block [ord::get_db_block]
-  # The repair builds the changed nets' parasitics from global routes. A session that read the routed database
-  # takes them from its wires, and run 22's setup repair here stopped with RSZ-0074 on a net whose routes so
-  # taken reached 1 of its 4 pins, with or without a global route of its own first. Since every net is routed
-  # again after a change anyway, the pass clears the signal wires, routes globally as the route stage does and
-  # repairs on those routes, the extraction's parasitics standing for the nets that it leaves alone.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_global_$pass.rpt
-  global_route -start_incremental
-
   # every instance's master and place, to find what the repair changed
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # The repair times on the extraction, and a net that it changes on the cell's wire estimate. It runs
+  # without global routes: with incremental routes taken from the routed database's wires, run 22's setup
+  # repair here stopped with RSZ-0074 on a net whose routes so taken reached 1 of its 4 pins, and after a
+  # global route of its own it timed every net on the global routes and saw none of the extraction's misses.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 20
   unset_dont_use {HB*xp67_ASAP7_75t_L}
@@ -142,8 +133,14 @@ proc eco_pass {pass} {
   puts "ECO pass $pass: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
   # With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
-  # violations in its first pass (and once stopped with a segmentation fault), so the whole block is routed again.
-  global_route -end_incremental -congestion_report_file $::build/7_eco_congestion_$pass.rpt
+  # violations in its first pass (and once stopped with a segmentation fault), so every signal wire is
+  # destroyed and the block is routed again, globally as in the route stage and then in detail.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_$pass.rpt
   detailed_route -output_drc $::build/7_eco_drc_$pass.rpt -verbose 1
   puts "ECO pass $pass route: [expr {[clock seconds] - $::start}] s"
   return [dict size $nets]
