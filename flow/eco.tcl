@@ -14,8 +14,9 @@ set ::clock_tree_built 1
 # without parasitics, and run 22's ECO saw +2.9 ps of hold where sign-off saw -0.75 ps (rst_n, FF)
 # (the extraction drops the router's patches from the database it reads, and a database written after it had
 # 20,000 Min_Area and 19,000 via enclosure markers at sign-off, so the route stage's own extraction is read)
-read_spef -corner slow $build/6_route.spef
-read_spef -corner fast $build/6_route.spef
+set extraction 6_route
+read_spef -corner slow $build/$extraction.spef
+read_spef -corner fast $build/$extraction.spef
 read_sdc constraints/func.sdc
 
 # scan_en selects both mux inputs and keeps only its hold check, as in the clock tree stage
@@ -28,6 +29,7 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
+  set ::extraction $name
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
   read_spef -corner slow $::build/$name.spef
@@ -81,10 +83,15 @@ proc eco_pass {pass} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # The repair times on the extraction, and a net that it changes on the cell's wire estimate. It runs
-  # without global routes: with incremental routes taken from the routed database's wires, run 22's setup
-  # repair here stopped with RSZ-0074 on a net whose routes so taken reached 1 of its 4 pins, and after a
-  # global route of its own it timed every net on the global routes and saw none of the extraction's misses.
+  # The repair times on the extraction, and a net that it changes on the placement's wire estimate, which is
+  # set first and then replaced by the extraction for every net. With the routed database's wires as its
+  # only source, run 22's setup repair here stopped with RSZ-0074 on a net whose routes taken from them
+  # reached 1 of its 4 pins, and with a segmentation fault in its buffer removal (GlobalRouter
+  # getPinGridPositions); after a global route of its own it timed every net on the global routes and saw
+  # none of the extraction's misses.
+  estimate_parasitics -placement
+  read_spef -corner slow $::build/$::extraction.spef
+  read_spef -corner fast $::build/$::extraction.spef
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 20
   unset_dont_use {HB*xp67_ASAP7_75t_L}
