@@ -87,13 +87,14 @@ proc eco_pass {pass} {
   # set first and then replaced by the extraction for every net. With the routed database's wires as its
   # only source, run 22's setup repair here stopped with RSZ-0074 on a net whose routes taken from them
   # reached 1 of its 4 pins, and with a segmentation fault in its buffer removal (GlobalRouter
-  # getPinGridPositions); after a global route of its own it timed every net on the global routes and saw
-  # none of the extraction's misses.
+  # getPinGridPositions), also with the placement's estimate set; after a global route of its own it timed
+  # every net on the global routes and saw none of the extraction's misses. So the setup repair only sizes
+  # cells and swaps threshold voltage, which need no buffered net of the global router.
   estimate_parasitics -placement
   read_spef -corner slow $::build/$::extraction.spef
   read_spef -corner fast $::build/$::extraction.spef
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 20
+  repair_timing -setup -setup_margin 20 -sequence "vt_swap,sizeup"
   unset_dont_use {HB*xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 2 -max_buffer_percent 2
   set_dont_use {HB*xp67_ASAP7_75t_L}
