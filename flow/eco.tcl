@@ -77,24 +77,22 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
 proc eco_pass {pass} {
   set block [ord::get_db_block]
+  global_route -start_incremental
   # every instance's master and place, to find what the repair changed
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # The repair times on the extraction, and a net that it changes on the placement's wire estimate, which is
-  # set first and then replaced by the extraction for every net. With the routed database's wires as its
-  # only source, run 22's setup repair here stopped with RSZ-0074 on a net whose routes taken from them
-  # reached 1 of its 4 pins, and with a segmentation fault in its buffer removal (GlobalRouter
-  # getPinGridPositions), also with the placement's estimate set; after a global route of its own it timed
-  # every net on the global routes and saw none of the extraction's misses. So the setup repair only sizes
-  # cells and swaps threshold voltage, which need no buffered net of the global router.
-  estimate_parasitics -placement
-  read_spef -corner slow $::build/$::extraction.spef
-  read_spef -corner fast $::build/$::extraction.spef
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 20 -sequence "vt_swap,sizeup"
+  # The setup repair times on the extraction and only sizes cells. Its buffer removal and rebuffering build
+  # buffered nets from global routes, which this session takes from the routed database's wires: on run 22
+  # they stopped it with RSZ-0074 on a net whose routes so taken reached 1 of its 4 pins, and, with no
+  # global routes, with a segmentation fault. Should sizing stop with an error, the pass goes on with hold
+  # and prints the error; the extraction after the route shows what is left.
+  if {[catch {repair_timing -setup -setup_margin 20 -sequence "sizeup"} message]} {
+    puts "ECO pass $pass: setup repair stopped: $message"
+  }
   unset_dont_use {HB*xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 2 -max_buffer_percent 2
   set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -141,14 +139,14 @@ proc eco_pass {pass} {
   puts "ECO pass $pass: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
   # With only the changed nets' wires destroyed, the router took up every net again and ran with 1.5 million
-  # violations in its first pass (and once stopped with a segmentation fault), so every signal wire is
-  # destroyed and the block is routed again, globally as in the route stage and then in detail.
+  # violations in its first pass (and once stopped with a segmentation fault). So every signal wire is
+  # destroyed and the whole block is routed again on the incremental global routes.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 100 -congestion_report_file $::build/7_eco_congestion_$pass.rpt
+  global_route -end_incremental -congestion_report_file $::build/7_eco_congestion_$pass.rpt
   detailed_route -output_drc $::build/7_eco_drc_$pass.rpt -verbose 1
   puts "ECO pass $pass route: [expr {[clock seconds] - $::start}] s"
   return [dict size $nets]
