@@ -152,28 +152,39 @@ proc eco_pass {pass} {
   return [dict size $nets]
 }
 
-# a pass runs when the extraction misses the margins that the repair keeps; a second pass repairs what the
-# first pass's route left on its own extraction
+# fillers and supplies, and the database written; the held nets and cells are released in what is written only
+proc write_final {} {
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  foreach object $::held { $object setDoNotTouch 0 }
+  write_db $::build/6_final.odb
+  write_def $::build/6_final.def
+  foreach object $::held { $object setDoNotTouch 1 }
+}
+
+# A pass runs when the extraction misses the margins that the repair keeps. The database is written before
+# each extraction, which drops the router's patches from the database it reads: with the first pass's
+# extraction ahead of the write, run 22's database had 19,827 Min_Area markers on M2 at sign-off. A second
+# pass, on the first pass's own extraction, repairs what its route left and routes the block again.
 if {[sta::worst_slack -max] < 20 || [sta::worst_slack -min] < 2} {
   eco_pass 1
-  extract 7_eco_pass1
+  write_final
+  extract 6_final
   puts [format "after ECO pass 1: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     timing_report $build/7_eco_pass1.rpt
+    remove_fillers
     eco_pass 2
+    write_final
+    extract 6_final
   }
+} else {
+  write_final
+  extract 6_final
 }
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-foreach object $held { $object setDoNotTouch 0 }
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
 # timing on parasitics extracted from the final wires
-extract 6_final
 set report $build/6_final.rpt
 timing_report $report
 puts [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
