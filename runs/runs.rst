@@ -161,6 +161,16 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 11,496
+   * - 22 SRAM tap buffers, ECO with setup repair
+     - 50a5c70
+     - 3
+     - GDS, sign-off run (recording)
+     - +10.6 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,358
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

@@ -36,13 +36,13 @@ Release 1.1 stays the current release. To rebuild it, check out commit cca15c9 a
 
 | goal | bound | release 1.1 | best so far | run |
 |---|---|---|---|---|
-| cells of the synthesized netlist (`synth_cells`) | at most 72,000 | 80,430 | 68,040 | runs/21_recovery_gated_srams.rst |
-| power at TT on the workload (`power_mw`) | at most 123 mW | 128.37 mW | 104.91 mW | runs/21_recovery_gated_srams.rst |
-| hold buffers in the final database | at most 2,400 | 4,742 | 2,993, missed | runs/21_recovery_gated_srams.rst |
-| static IR drop (`ir_drop_pct`) | below 2.67% | 2.669% | 1.90% | runs/21_recovery_gated_srams.rst |
-| sign-off | SIGNOFF PASS, setup and hold met in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: port skew of `u_regs.request` 45.6 ps against the 44.45 ps window at SS, and `record` against release 1.1's figures; setup +6.9 ps and hold +6.1 ps met | runs/21_recovery_gated_srams.rst |
+| cells of the synthesized netlist (`synth_cells`) | at most 72,000 | 80,430 | 68,040 | runs/22_tap_buffers_eco.rst |
+| power at TT on the workload (`power_mw`) | at most 123 mW | 128.37 mW | 104.76 mW | runs/22_tap_buffers_eco.rst |
+| hold buffers in the final database | at most 2,400 | 4,742 | 1,649 | runs/22_tap_buffers_eco.rst |
+| static IR drop (`ir_drop_pct`) | below 2.67% | 2.669% | 1.90% | runs/22_tap_buffers_eco.rst |
+| sign-off | SIGNOFF PASS, setup and hold met in both modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS in a recording run (`record` not applicable there); setup +10.6 ps and hold +5.5 ps at sign-off, port registers 19.7 ps from the mean at SS | runs/22_tap_buffers_eco.rst |
 
-What changed: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, and each SRAM's clock buffer is fed two tree levels higher. The hand-off SDC views are plain SDC, one for each Liberty view, and the view check reads them in a session with no sign-off files. The release run of 1.2, from a clean clone with runs/signoff.csv recorded again beforehand, has not been made.
+What changed: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, each SRAM's clock buffer is fed two tree levels higher, and the SRAMs of one clock tap hang on a buffer of their own. The ECO stage repairs setup by sizing to a 20 ps margin and hold to 2 ps on the route's extraction before it routes the block again, with a second pass for what that route leaves. The hand-off SDC views are plain SDC, one for each Liberty view, and the view check reads them in a session with no sign-off files. runs/signoff.csv holds run 22's figures, recorded for the release run of 1.2, which is to be a clean clone with an empty build folder and has not been made.
 
 ## Status
 
@@ -51,16 +51,15 @@ Closed: specification, interface and design review record (doc/), integration no
 Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.5 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.49 ps (`bv_ready`, `shift` at SS); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
 
 Known weaknesses and what was not done:
-- Hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin). Worst hold is +3.8 ps.
+- In release 1.1, hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin). Worst hold is +3.8 ps.
 - Static IR drop on VDD is 2.67% against the 3% limit, with ideal supplies on the M9 pin shapes, which leaves a chip 0.33% for its own grid. SRAM power, timing and IR drop are estimates, since the SRAM views are typical only.
-- The ECO stage changed nothing on this database. The path that routes the block again after a change was run once, on a scratch copy of run 10 with a 5 ps hold margin.
+- In release 1.1 the ECO stage changed nothing. On main it routes the whole block again after any change, since routing only the changed nets failed; the second route took about 10 ps of setup from the `reg_rdata` paths through the 66-load read select net in run 22, and that net was not restructured. The ECO's setup repair only sizes cells, since its buffering moves stopped on global routes taken from the routed wires (run 22). Its second pass has not run on a database.
 - The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them.
 - Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`; the first synthesis record gives the breakdown.
 - The walk clock gate check binds a probe inside the design, so it runs in an extra bench (runs `mixed` and `reset`). It alone catches the mutant of `u_counter.busy` stuck at 1 in the gate's enable.
 - The abstract blocks M8 and M9 over the whole outline, the block's own supply pins included. The netlist bank access simulation has zero delays.
 - The early Liberty views rest on run-time copies of the kit's cell libraries with each pin capacitance at the low end of its range, written into the build folder. The view check's numeric term (0.02 ps) estimates the timer's rounding, and its measured terms (port wire delay, input shift under the output loads) come from the block's own timing.
 - CI places without the global placer's timing-driven mode, so its placement is not the flow's.
-- The clock tree stage's clock report (5_cts_clock.rpt) is written before parasitics are estimated in its new session, so it carries no wire load. No check reads it.
 
 ## Use
 
