@@ -75,15 +75,16 @@ What the ECO stage does now
   extraction, then routes the whole block again, and runs when the
   extraction is inside those margins. A second pass repairs what the first
   pass's route left, on its extraction.
-- The setup repair only sizes cells. Four tries of it, each a run of this
-  stage on run 22's routed database, decided that: with its default moves
-  it stopped with RSZ-0074 (a net whose global routes, taken from the routed
-  wires, reached 1 of its 4 pins), also after a global route of its own
-  (which then timed every net on the global routes and found no setup
-  below 20 ps); with no global routes in the session its buffer removal
-  ended in a segmentation fault in the global router, and sizing with
-  threshold voltage swaps did as well (``addDirtyNet``). Sizing on the
-  incremental global routes ran.
+- The setup repair only sizes cells. Five runs of this stage on run 22's
+  routed database decided that. With its default moves on incremental
+  global routes it stopped with RSZ-0074 (a net whose global routes, taken
+  from the routed wires, reached 1 of its 4 pins). After a global route of
+  its own it timed every net on the global routes, found no endpoint below
+  20 ps, and was stopped. With no global routes in the session, its buffer
+  removal ended in a segmentation fault in the global router, with and
+  without the placement's wire estimate set first, and sizing with
+  threshold voltage swaps ended in one as well (``addDirtyNet``). Sizing
+  alone on the incremental global routes ran.
 - The database is written before each extraction, since extraction drops
   the router's patches from the database it reads. One build wrote it
   after the first pass's extraction, and its sign-off run failed
