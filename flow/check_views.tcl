@@ -423,22 +423,39 @@ proc read_view {path {header_only 0}} {
 }
 
 # linear interpolation between two load points is off by at most a quarter of the step times the change of slope
-# across it, taken from the neighbouring steps; loads are the SDC's and the pin's own capacitance added
+# across it, taken from the neighbouring steps; loads are the SDC's and the pin's own capacitance added.
+# A load outside the table is extrapolated from its two end points, as a timer does: the error at a distance d
+# and d + step from them is d (d + step) / 2 times the curvature, taken from the change between the two end
+# slopes over the centres of their steps. A pin without its tables has no bound, and the caller fails it.
 proc interpolation_bound {view pin load} {
   set bound 0.0
   foreach table {cell_rise cell_fall} {
     if {![dict exists $view $table,index_1,$pin] || ![dict exists $view $table,values,$pin]} {
-      return Inf
+      return ""
     }
     set index [dict get $view $table,index_1,$pin]
     set values [dict get $view $table,values,$pin]
+    if {[llength $index] < 3 || [llength $index] != [llength $values]} {
+      return ""
+    }
     set slopes {}
     for {set i 1} {$i < [llength $index]} {incr i} {
       lappend slopes [expr {([lindex $values $i] - [lindex $values $i-1]) / ([lindex $index $i] - [lindex $index $i-1])}]
     }
     foreach point [list $load [expr {$load + [attribute $view capacitance,$pin]}]] {
       if {$point < [lindex $index 0] || $point > [lindex $index end]} {
-        return Inf
+        if {$point < [lindex $index 0]} {
+          lassign [lrange $index 0 2] x0 x1 x2
+          lassign [lrange $slopes 0 1] s0 s1
+          set distance [expr {$x0 - $point}]
+        } else {
+          lassign [lreverse [lrange $index end-2 end]] x0 x1 x2
+          lassign [lreverse [lrange $slopes end-1 end]] s0 s1
+          set distance [expr {$point - $x0}]
+        }
+        set curvature [expr {abs($s1 - $s0) / (abs($x2 - $x0) / 2.0)}]
+        set bound [expr {max($bound, $distance * ($distance + abs($x1 - $x0)) / 2.0 * $curvature)}]
+        continue
       }
       for {set i 1} {$point > [lindex $index $i]} {incr i} {}
       set near [lrange $slopes [expr {max(0, $i - 2)}] $i]
@@ -862,12 +879,23 @@ if {"timing" in $checks} {
         set bound $exact
         if {$direction eq "output"} {
           # setup is timed on the late view's tables, hold on the early view's; the port wire's delay is left out
-          set bound [expr {$bound + $wire + [interpolation_bound $view([expr {$check eq "setup" ? $name : $early}]) $bit $load]}]
+          set table_bound [interpolation_bound $view([expr {$check eq "setup" ? $name : $early}]) $bit $load]
+          if {$table_bound eq ""} {
+            # no tables to bound the model's lookup: the port check fails
+            lappend beyond [list Inf [format "%s %s: no delay tables" $bit $check]]
+            continue
+          }
+          set bound [expr {$bound + $wire + $table_bound}]
           set widest [expr {max($widest, $bound)}]
         } else {
           # the views are written without output loads, which an input's own paths can pass by
           set bound [expr {$bound + [set coupling_$check]}]
           set widest_input [expr {max($widest_input, $bound)}]
+        }
+        if {![string is double -strict $bound] || $bound >= Inf} {
+          # a bound that is not a finite number judges nothing: the port check fails
+          lappend beyond [list Inf [format "%s %s: bound %s" $bit $check $bound]]
+          continue
         }
         set difference [set $check]
         if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {

@@ -70,6 +70,7 @@ Known weaknesses and what was not done:
 | `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views and their check, the whole sign-off run, bank access on the RTL and the final netlist, the reset and scan shift simulations, the floorplan and pin-order check and the count of hold buffers in the final database against 2,400 (`flow/report_hold_buffers.tcl`); `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `make views` | the hand-off views of the routed block in build/rate_est/views (a late and an early Liberty view for `func` and `shift` at SS and FF, each written in a session of its own, the early ones from run-time copies of the kit's libraries at the low end of their pin capacitance ranges; abstract LEF, netlist, SPEF and GDS, and for each Liberty view an SDC of its name in plain SDC, with the port budgets counted from `clk`), then the view check `flow/check_views.tcl`, whose report is build/rate_est/views_check/report.txt; the specification's Hand-off views section lists each file |
 | `python3 flow/report_netlist.py NETLIST`, `yosys -c flow/report_enables.tcl`, `openroad flow/report_clock_gates.tcl` | cells of a netlist by class with inverters and buffers by driver and load, registers that hold under an enable by unit and enable, and the enable setup and hold of every clock gate (`GATE_MODE` = `func` or `shift`) |
+| `openroad flow/report_integration.tcl` (`INT_MODE`, `INT_CORNER`, `INT_DRIVER`), `klayout -zz -r flow/report_edges.py -rd def=DEF`, `python3 flow/report_view_differences.py build/rate_est/views_check` | the integration notes' figures: clock arrival at the registers, the port registers and each SRAM with and without the constraints' input driver, and the worst slack of each port group, one mode and corner a session; the nearest signal wires, pins and cells to each edge of the die; the view check's differences between the Liberty views and the block, port by port |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `bash sim/run_bank_latency.sh [NETLIST]`, `bash sim/run_reset_x.sh` | bank access simulation on the RTL or on a netlist such as build/rate_est/6_final.v, and four-state reset simulation |
 
