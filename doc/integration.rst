@@ -13,19 +13,21 @@ which carries every data port. The register port, the reset, scan and the
 clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
-The figures below were measured on the release 1.0 run (run 15, commit
-288f38c), and each table names its run in its title. The release 1.1 run
-(run 17, commit cca15c9), a clean clone built at one commit, rebuilt run
-15's databases, netlist and parasitics bit for bit, and its sign-off run
-gave the same figures, so the figures of run 15 are those of release 1.1.
-The Liberty views and their check are those of runs 16 and 17, which are
-identical. Figures that rest on the SRAM views are
-estimates, because those views are typical only (see Hand-off views).
+The figures below were measured on the release 1.2 run (run 23, commit
+81bd9c0), a clean clone built at one commit, and each table names its run
+in its title. They were read from that run's routed database, final
+parasitics, views and sign-off report with the project's report scripts
+(flow/report_integration.tcl, one mode and corner a session;
+flow/report_edges.py; flow/report_view_differences.py), and from the
+sign-off report itself. Release 1.1 (run 17, commit cca15c9) is described
+by these notes as they stood at that commit. Figures that rest on the SRAM
+views are estimates, because those views are typical only (see Hand-off
+views).
 
 Placement
 =========
 
-.. list-table:: Outline, run 15 (commit 288f38c)
+.. list-table:: Outline, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 30 70
 
@@ -52,7 +54,7 @@ to keep them on the chip's tracks.
 Pins
 ----
 
-.. list-table:: Signal pins, run 15 (commit 288f38c)
+.. list-table:: Signal pins, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 10 8 22 24 18 18
 
@@ -86,7 +88,7 @@ in every sign-off run.
 
 Mode decision abuts the west edge with no gap, and each of its pins must
 meet the block's pin of the same net at the same y on the same layer. The
-block's signal wires beside the pins come within 0.033 to 0.048 um of
+block's signal wires beside the pins come within 0.025 to 0.048 um of
 that edge on M2 to M6. The neighbour's own metal at the shared edge must
 keep the kit's spacing from them, end-of-line rules included.
 
@@ -99,7 +101,7 @@ block's own supply pins. The chip's router keeps the kit's spacing to the
 obstruction by itself. The table gives the block's nearest shapes to each
 edge and what the chip must leave there.
 
-.. list-table:: Edges of the block, run 15 (commit 288f38c)
+.. list-table:: Edges of the block, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 10 50 40
 
@@ -107,20 +109,23 @@ edge and what the chip must leave there.
      - nearest shapes of the block, from the edge
      - the chip leaves
    * - west
-     - Pins on M4 and M6 at 0. Signal wires on M2 to M6 at 0.033 to
-       0.048 um. Cells at 1.080 um.
+     - Pins on M4 and M6 at 0. Signal wires on M2 to M6 at 0.025 to
+       0.048 um. Tap cells at 1.080 um, other cells at 1.188 um.
      - Mode decision abuts. Only the matched pins meet at the edge.
    * - north
-     - Pins on M5 at 0. Signal wires on M4 and M5 at 0.213 um and on M2,
-       M3 and M6 at 0.216 to 0.333 um. Cells at 1.161 um.
+     - Pins on M5 at 0. Signal wires on M3, M4 and M5 at 0.154 to
+       0.165 um, on M6 at 0.269 um and on M2 at 0.297 um. Cells at
+       1.161 um.
      - M5 open north of the 98 pins (x = 75.07 to 117.00 um) for their
        wires, and the kit's spacing elsewhere.
    * - east
-     - Tap cells and the M1 and M2 rails at 1.080 um, the cost-table
-       macros at 1.100 um, signal wires at 7.5 um.
+     - Tap cells at 1.080 um, the cost-table macros at 1.100 um, signal
+       wires on M4 and M5 at 1.948 to 1.956 um and on M2 and M3 at 2.752
+       to 2.757 um.
      - The kit's spacing to the abstract.
    * - south
-     - Signal wires on M2 and M3 at 0.306 um. Cells at 1.080 um.
+     - Signal wires on M2 and M3 at 0.301 to 0.306 um, on M4 and M5 at
+       0.949 um. Cells at 1.080 um.
      - The kit's spacing to the abstract.
    * - above
      - M1 to M9 over the whole outline.
@@ -132,13 +137,19 @@ Clock and reset
 
 ``clk`` is on M5 at x = 75.084 um, the middle of the north edge. Inside,
 the tree root sits at the band centre and the tree is balanced on the
-registers with no useful skew. Each SRAM clock pin has a leaf buffer of
-its own, a copy of the one that drives the nearest register, on the same
-parent net. The SRAMs are clocked about 20 ps after the register mean.
+registers with no useful skew. Six clock gates (four coarse gates for the
+walk, cost, color and vector units and one for each holding set of the
+cost unit) and sixteen gates in front of the index SRAM halves are cells of
+the block; every gate is open while ``scan_en`` is high (the
+specification, section Clocking). Each SRAM clock pin has a buffer of its
+own, and the SRAMs of one clock tap share a buffer fed from the level above
+the tap, so that their wires load no register's clock. The index SRAMs are
+clocked 20 to 39 ps after the register mean at FF, and the three
+cost-table SRAMs 35 to 41 ps before it.
 
-.. list-table:: Clock arrival from the ``clk`` pin (ps), run 15 (commit 288f38c)
+.. list-table:: Clock arrival from the ``clk`` pin (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
-   :widths: 8 12 10 10 10 10 10 10 10 10
+   :widths: 7 9 9 9 9 8 9 9 9 11 11
 
    * - corner
      - driver at ``clk``
@@ -149,69 +160,75 @@ parent net. The SRAMs are clocked about 20 ps after the register mean.
      - port registers, min
      - mean
      - max
-     - SRAM clock pins, mean
+     - index SRAM clock pins
+     - cost-table SRAM clock pins
    * - SS
      - ideal
-     - 268.2
-     - 284.9
-     - 309.8
-     - 41.6
-     - 268.8
-     - 277.6
-     - 297.3
-     - 305.7
+     - 255.5
+     - 277.5
+     - 300.8
+     - 45.3
+     - 256.3
+     - 279.6
+     - 291.2
+     - 283.8 to 305.6
+     - 209.5 to 215.4
    * - SS
      - BUFx2
-     - 326.5
-     - 343.5
-     - 369.4
-     - 42.9
-     - 328.4
-     - 337.3
-     - 356.1
-     - 365.1
+     - 302.4
+     - 324.9
+     - 349.8
+     - 47.4
+     - 305.2
+     - 328.6
+     - 340.2
+     - 332.7 to 354.5
+     - 256.4 to 262.3
    * - FF
      - ideal
-     - 168.8
-     - 181.4
-     - 205.6
-     - 36.8
-     - 172.5
-     - 179.3
-     - 197.2
-     - 198.9
+     - 157.5
+     - 175.2
+     - 199.2
+     - 41.7
+     - 166.1
+     - 180.1
+     - 189.0
+     - 195.7 to 214.4
+     - 134.6 to 139.8
    * - FF
      - BUFx2
-     - 189.5
-     - 202.0
-     - 226.0
-     - 36.5
-     - 192.9
-     - 199.7
-     - 217.6
-     - 219.4
+     - 174.8
+     - 192.5
+     - 216.5
+     - 41.7
+     - 183.4
+     - 197.4
+     - 206.3
+     - 213.0 to 231.7
+     - 151.9 to 157.0
 
 Each arrival is the mean of the early and the late arrival with 5% OCV, on
 the final parasitics, with one corner loaded in each session. The BUFx2
 rows are the conditions of sign-off, whose constraints drive every input
 with ``BUFx2_ASAP7_75t_L``. The ideal rows take that driver away and are
-what a strong chip driver sees. The 1,626 port registers (those within one
-stage of a port) lie within 15.0 ps (SS) and 15.6 ps (FF) of the mean of
+what a strong chip driver sees. The 1,627 port registers (those within one
+stage of a port) lie within 19.7 ps (SS) and 13.8 ps (FF) of the mean of
 all registers as signed off, inside the sign-off window of 44.4 ps. At TT
-the mean is 219.5 ps with an ideal driver and 252.3 ps as signed off.
+the mean is 212.8 ps with an ideal driver and 240.4 ps as signed off.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
-take the ``clk`` pin as a sink 284.9 ps (SS) and 181.4 ps (FF) deep, plus
-the delay of its own driver into the pin (19.8 fF at SS), and balance it
+take the ``clk`` pin as a sink 277.5 ps (SS) and 175.2 ps (FF) deep, plus
+the delay of its own driver into the pin (14.6 fF at SS), and balance it
 against the registers of mode decision and of the control hub that
 exchange data with the block. Skew between the two sides is not in the
 slack figures below and comes off them. A late block clock takes hold
 slack from the inputs and setup slack from the outputs, and an early one
 the reverse. The Liberty views are written without the constraints'
 driver, so their clock-tree arcs belong with the ideal rows
-(``rate_est_slow.lib`` gives 262.3 ps to the earliest and 324.7 ps to the
-latest clock pin, rising and without derates).
+(``rate_est_slow.lib`` gives 204.1 ps to the earliest and 314.6 ps to the
+latest clock pin, rising and without derates; the earliest are the
+cost-table SRAMs).
 
 ``rst_n`` is on the north edge beside ``clk``. It is synchronous to
 ``clk``, active low and registered on entry. It is timed as a data input
@@ -237,7 +254,7 @@ output pin into a mode-decision register, and at most 490 ps each way on
 the north pins, in ``func``. The slack is what is left inside the block
 beyond its budget.
 
-.. list-table:: Port slack in ``func`` (ps), run 15 (commit 288f38c)
+.. list-table:: Port slack in ``func`` (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -248,76 +265,76 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 350 in
-     - 252.0
-     - 51.5
-     - 21.0
+     - 245.4
+     - 37.4
+     - 9.2
    * - ``pal_*`` inputs
      - 350 in
-     - 182.3
-     - 52.7
-     - 20.4
+     - 211.3
+     - 36.9
+     - 9.9
    * - ``bv_*`` inputs
      - 350 in
-     - 193.4
-     - 46.5
-     - 15.5
+     - 240.1
+     - 36.4
+     - 8.7
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 350 in
-     - 116.8
-     - 42.7
-     - 16.0
+     - 159.8
+     - 53.3
+     - 21.0
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 400 out
-     - 345.1
-     - 68.7
-     - 31.5
+     - 337.1
+     - 81.7
+     - 40.1
    * - ``res_map_*`` outputs
      - 400 out
-     - 327.8
-     - 83.4
-     - 39.4
+     - 344.4
+     - 65.7
+     - 31.6
    * - ``res_color_*`` outputs
      - 400 out
-     - 333.8
-     - 87.0
-     - 43.5
+     - 312.6
+     - 84.8
+     - 44.7
    * - ``res_bv_*`` outputs
      - 400 out
-     - 321.0
-     - 83.3
-     - 39.6
+     - 331.4
+     - 66.1
+     - 30.9
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 490 in
-     - 99.3
-     - 42.8
-     - 22.5
+     - 73.0
+     - 37.3
+     - 9.8
    * - ``reg_ack``, ``reg_rdata``
      - 490 out
-     - 164.3
-     - 99.0
-     - 53.0
+     - 98.1
+     - 85.6
+     - 46.5
    * - ``rst_n``
      - 490 in
-     - 168.8
-     - 46.6
-     - 32.3
+     - 106.9
+     - 85.5
+     - 37.4
    * - ``scan_in``
      - 490 in
-     - 111.2
-     - 3.8
-     - 6.7
+     - 104.7
+     - 14.9
+     - 16.2
    * - ``scan_out``
      - 490 out
-     - 146.8
-     - 101.6
-     - 53.3
+     - 151.7
+     - 105.5
+     - 51.9
    * - ``scan_en``
      - held at 0
      - not timed
      - not timed
      - not timed
 
-.. list-table:: Port slack in ``shift`` (ps), run 15 (commit 288f38c)
+.. list-table:: Port slack in ``shift`` (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -328,84 +345,86 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 3,000 in
-     - 6,713.0
-     - 51.5
-     - 21.0
+     - 6,706.4
+     - 37.4
+     - 9.2
    * - ``pal_*`` inputs
      - 3,000 in
-     - 6,643.3
-     - 52.7
-     - 20.4
+     - 6,672.3
+     - 36.9
+     - 9.9
    * - ``bv_*`` inputs
      - 3,000 in
-     - 6,654.4
-     - 46.5
-     - 15.5
+     - 6,701.1
+     - 36.4
+     - 8.7
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 3,000 in
-     - 6,577.8
-     - 42.7
-     - 16.0
+     - 6,620.8
+     - 53.3
+     - 21.0
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 3,000 out
-     - 6,844.3
-     - 76.4
-     - 35.8
+     - 6,837.0
+     - 89.6
+     - 44.4
    * - ``res_map_*`` outputs
      - 3,000 out
-     - 6,833.1
-     - 87.7
-     - 41.8
+     - 6,843.2
+     - 73.3
+     - 35.8
    * - ``res_color_*`` outputs
      - 3,000 out
-     - 6,839.1
-     - 91.2
-     - 46.0
+     - 6,811.0
+     - 92.4
+     - 48.8
    * - ``res_bv_*`` outputs
      - 3,000 out
-     - 6,817.9
-     - 87.6
-     - 42.1
+     - 6,829.9
+     - 73.8
+     - 35.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 3,000 in
-     - 6,700.3
-     - 42.8
-     - 22.5
+     - 6,674.0
+     - 37.3
+     - 9.8
    * - ``reg_ack``, ``reg_rdata``
      - 3,000 out
-     - 6,765.3
-     - 99.0
-     - 53.0
+     - 6,699.1
+     - 85.6
+     - 46.5
    * - ``rst_n``
      - 3,000 in
-     - 6,769.8
-     - 46.6
-     - 32.3
+     - 6,707.9
+     - 85.5
+     - 37.4
    * - ``scan_en``
      - 3,000 in
-     - 4,319.2
-     - 96.6
-     - 42.8
+     - 4,485.2
+     - 87.4
+     - 38.1
    * - ``scan_in``
      - 3,000 in
-     - 6,712.2
-     - 3.8
-     - 6.7
+     - 6,705.7
+     - 14.9
+     - 16.2
    * - ``scan_out``
      - 3,000 out
-     - 6,747.8
-     - 101.6
-     - 53.3
+     - 6,752.7
+     - 105.5
+     - 51.9
 
-The slacks were read with OpenSTA from the routed database of run 15, its
+The slacks were read with OpenSTA from the routed database of run 23, its
 final parasitics and the committed constraints of each mode, one corner a
-session. The same sessions give the worst slacks of the whole block
-(setup +17.4 ps at SS, hold +3.8 ps at SS and +6.7 ps at FF), as
-does the sign-off report of run 15.
-The thinnest margin at a port is the hold of ``scan_in[2]`` into its
-chain's first flip-flop (3.8 ps at SS, 6.7 ps at FF), and the west inputs
-keep 15.5 to 21.0 ps of hold at FF. A chip register that drives the block must not be
-clocked earlier than the block's register mean by more than these.
+session (flow/report_integration.tcl). The same sessions give the worst
+slacks of the whole block (setup +10.6 ps at SS, on the register port's
+read data; hold +14.9 ps at SS and +5.5 ps at FF, on an index SRAM's write
+data), as does the sign-off report of run 23. The thinnest hold margins at
+the ports are at FF: 8.7 ps on ``bv_vector[23]``, 9.2 ps on the map inputs,
+9.8 ps on the register port's inputs and 9.9 ps on the palette inputs,
+and the west inputs keep 8.7 to 21.0 ps. A chip register that drives the
+block must not be clocked earlier than the block's register mean by more
+than these.
 
 Every west output leaves a register in the port strip, and every west
 input enters one. The handshake, the register port
@@ -417,7 +436,7 @@ there.
 Power
 =====
 
-.. list-table:: Supply pins, run 15 (commit 288f38c)
+.. list-table:: Supply pins, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 10 10 12 10 34 24
 
@@ -448,25 +467,25 @@ supply pins. The chip connects to the M9 straps along their length, from
 the Pad layer or with its own M9 straps laid over them at the same x. It
 runs no M8 and no other M9 over the block.
 
-.. list-table:: Power at TT (0.7 V) on the workload, run 15 (commit 288f38c)
+.. list-table:: Power at TT (0.7 V) on the workload, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - mW
    * - SRAM macros, from their views
-     - 51.6
+     - 28.6
    * - SRAM macros, full-rate allowance (2.5 mW an index macro, 1.5 mW a
        cost macro)
      - 44.5
    * - registers
      - 13.6
    * - clock tree and clock gates
-     - 9.7
+     - 9.5
    * - combinational cells
-     - 8.9
+     - 8.5
    * - total
-     - 128.4
+     - 104.8
    * - of the total, leakage
      - 2.6
 
@@ -476,7 +495,7 @@ leaves glitch power out. The power is an estimate, because the SRAM views
 are typical only and the SRAMs carry the specification's full-rate allowance
 (section Power grid) on top of the power of their views.
 
-.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 15 (commit 288f38c)
+.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 10 22 38 30
 
@@ -485,19 +504,19 @@ are typical only and the SRAMs carry the specification's full-rate allowance
      - worst place
      - left to the chip of the 3%
    * - VDD
-     - 2.67% (18.7 mV)
-     - ``clkbuf_sram_2`` at (47.6, 223.8) um
-     - 0.33% (2.3 mV)
+     - 1.90% (13.3 mV)
+     - ``clkbuf_sram_2`` at (47.6, 223.3) um
+     - 1.10% (7.7 mV)
    * - VSS
-     - 1.52% (10.7 mV)
-     - index SRAM of bank 6 at (63.8, 22.3) um
-     - 1.48% (10.3 mV)
+     - 1.21% (8.5 mV)
+     - clock buffer ``clkbuf_5_11__f_clk_regs`` at (69.1, 34.6) um
+     - 1.79% (12.5 mV)
 
 The drop was solved at 0.7 V with the power above, each rail fed evenly
 over its seven straps. The chip's drop up to the straps adds to the
 block's, and the specification's limit of 3% holds for each rail as a
-whole. The chip's grid may therefore drop at most 2.3 mV on VDD and
-10.3 mV on VSS at the block's straps. These figures are estimates for
+whole. The chip's grid may therefore drop at most 7.7 mV on VDD and
+12.5 mV on VSS at the block's straps. These figures are estimates for
 the same reason as the power.
 
 Scan
@@ -510,7 +529,7 @@ constraints hold it at 0 there and never time it at speed. Because
 ``scan_en`` is timed only against the 10 ns shift clock, a capture
 launched from the last shift edge at speed is not supported.
 
-.. list-table:: Scan chains, run 15 (commit 288f38c)
+.. list-table:: Scan chains, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 15 20 20 20 25
 
@@ -561,9 +580,12 @@ launched from the last shift edge at speed is not supported.
      - yes
 
 The kit's scan flip-flop has only an inverting output, so a chain of odd
-length returns its data inverted. The 12,979 flip-flops are stitched in
-placement order. The scan shift simulation of the final netlist flushed a
-random pattern of 4,096 bits through all chains and passed.
+length returns its data inverted. The 12,979 flip-flops are stitched
+after the clock tree is built, in eight bands from west to east, each
+taken as a walk of the clock tree so that consecutive flip-flops share a
+clock leaf wherever they can. The scan shift simulation of the final
+netlist of run 23 flushed a random pattern of 4,096 bits through all
+chains and passed.
 
 The functional Liberty views hold ``scan_en`` at 0 and do not time the
 shift. Shift is timed by the shift-mode views, ``rate_est_shift_slow.lib``
@@ -583,7 +605,7 @@ A timer reads the pair together, the late view for max and the early view
 for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and
 ``read_liberty -min rate_est_slow_early.lib``).
 
-.. list-table:: Hand-off views, run 16 (commit cca15c9, on run 15's database)
+.. list-table:: Hand-off views, run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 24 18 38 20
 
@@ -660,14 +682,15 @@ The constraint views are plain SDC and need no other file. The block's
 budgets count from a register near the mean clock arrival, which sign-off
 picks at each corner (section Clock and reset). In the views, that register's late
 and early clock arrival under the constraints is folded into each delay,
-so the budgets count from the ``clk`` pin: 367.870 ps late and 319.081 ps
-early at SS, and 215.613 ps and 188.414 ps at FF, with the constraints'
+so the budgets count from the ``clk`` pin: 348.467 ps late and 301.355 ps
+early at SS, and 204.998 ps and 179.961 ps at FF, with the constraints'
 driver on ``clk`` and their 5% derates. A ``-max`` input delay of 350 ps
-thus reads 717.870 ps at SS, and a ``-max`` output delay of 400 ps reads
-32.130 ps. The views set ``clk`` propagated, and their numbers hold only
-with the block's own clock tree and the constraints' derates. Timed flat with the netlist and SPEF, the block gives the same
-port slacks under a view as under its constraints within 0.0205 ps (view
-check, SDC items).
+thus reads 698.467 ps at SS, and a ``-max`` output delay of 400 ps reads
+51.533 ps. The views set ``clk`` propagated, and their numbers hold only
+with the block's own clock tree and the constraints' derates. Timed flat
+with the netlist and SPEF, the block gives the same port slacks under a
+view as under its constraints within 0.001 ps, against the check's bound
+of 0.0205 ps (view check, SDC items).
 
 View check
 ----------
@@ -680,7 +703,7 @@ both without the constraints' derates, because write_timing_model writes
 nominal arcs. The figures are the block's slack less the model's, so a
 negative figure means that the model is optimistic.
 
-.. list-table:: Models against the block without derates (ps), run 16 (commit cca15c9, on run 15's database)
+.. list-table:: Models against the block without derates (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -689,38 +712,43 @@ negative figure means that the model is optimistic.
      - output setup, late view
      - output hold, early view
    * - ``rate_est_slow``
-     - within 0.11 (``bv_valid`` setup)
-     - -0.13 to -2.26 (``bv_ready``)
-     - +0.13 to +2.01 (``bv_ready``)
+     - within 0.32 (``res_bv_ready`` hold)
+     - -0.15 to -2.70 (``scan_out[0]``)
+     - +0.14 to +2.79 (``scan_out[0]``)
    * - ``rate_est_fast``
-     - within 0.05
-     - -0.12 to -2.03 (``bv_ready``)
-     - +0.12 to +1.67 (``bv_ready``)
+     - within 0.13 (``res_bv_ready`` hold)
+     - -0.15 to -3.29 (``scan_out[0]``)
+     - +0.14 to +3.29 (``scan_out[0]``)
    * - ``rate_est_shift_slow``
-     - within 0.17 (``bv_valid`` setup)
-     - -0.18 to -3.49 (``bv_ready``)
-     - +0.17 to +2.83 (``bv_ready``)
+     - within 0.54 (``res_bv_ready`` hold)
+     - -0.21 to -2.70 (``scan_out[0]``)
+     - +0.17 to +2.79 (``scan_out[0]``)
    * - ``rate_est_shift_fast``
-     - within 0.07
-     - -0.17 to -2.95 (``bv_ready``)
-     - +0.17 to +2.45 (``bv_ready``)
+     - within 0.20 (``res_bv_ready`` hold)
+     - -0.21 to -3.29 (``scan_out[0]``)
+     - +0.18 to +3.29 (``scan_out[0]``)
 
 Two effects remain, and the check's bounds allow for both:
 
 - The views are written without output loads. A few inputs pass a net
-  that also drives an output (``bv_valid`` passes the gate that
-  ``bv_ready`` drives), so the block's own input paths are slower under
-  the constraints' loads than the view's arcs, by up to 0.16 ps. A third
-  session of the block, without the loads, agreed with the views within
-  0.01 ps on every input.
+  that also drives an output, so the block's own input paths differ under
+  the constraints' loads from the view's arcs, by up to 0.54 ps
+  (``res_bv_ready`` hold in ``shift`` at SS). A third session of the
+  block, without the loads, agreed with the views within 0.01 ps on every
+  input.
 - The model lumps each output's port net at its driver, so it leaves out
-  the wire delay from the driver to the port (up to 10.4 ps at
-  ``bv_ready`` in ``shift`` at SS) and takes the driver slower than the
+  the wire delay from the driver to the port (up to 11.0 ps at
+  ``scan_out[0]`` at SS, whose port net crosses the block from its last
+  flip-flop to the north edge) and takes the driver slower than the
   block's effective capacitance does. The late view is therefore
   optimistic on output setup and the early view pessimistic on output
   hold. A chip that times through the views should add the output setup
-  figures above as margin (3.5 ps at SS at the most), or time the block
+  figures above as margin (3.3 ps at the most, at FF), or time the block
   flat.
+- The constraints' 5 fF load on the north outputs lies below the first
+  load of ``scan_out[0]``'s tables (5.76 fF), so a timer extrapolates
+  there. The check bounds that extrapolation from the curvature of the
+  table's first steps (0.4 ps at SS).
 
 A chip that times the block through the models also loses the block's
 on-chip variation, since the chip's derate reaches the clock-to-output
@@ -729,7 +757,7 @@ the block with the constraints' derates. The model's optimism against it,
 on the model's nominal arcs, is the margin that the chip must add to each
 check.
 
-.. list-table:: Margin to add to the models, with the block's derates (ps), run 16 (commit cca15c9, on run 15's database)
+.. list-table:: Margin to add to the models, with the block's derates (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -738,28 +766,28 @@ check.
      - input hold
      - output hold
    * - ``rate_est_slow``
-     - 28.6 (``res_color_ready``)
-     - 22.6 (``pal_color_b[68]``)
-     - 24.1 (``scan_out[0]``)
+     - 26.7 (``res_color_ready``)
+     - 24.7 (``reg_req``)
+     - 25.9 (``reg_rdata[8]``)
    * - ``rate_est_fast``
-     - 17.1 (``res_color_ready``)
-     - 14.5 (``pal_cache[121]``)
-     - 14.3 (``scan_out[0]``)
+     - 17.4 (``res_bv_ready``)
+     - 14.8 (``reg_req``)
+     - 14.6 (``reg_rdata[8]``)
    * - ``rate_est_shift_slow``
-     - 135.5 (``scan_en``)
-     - 22.8 (``scan_en``)
-     - 24.1 (``scan_out[0]``)
+     - 128.4 (``scan_en``)
+     - 24.7 (``reg_req``)
+     - 25.9 (``reg_rdata[8]``)
    * - ``rate_est_shift_fast``
-     - 79.6 (``scan_en``)
-     - 14.5 (``pal_cache[121]``)
-     - 14.3 (``scan_out[0]``)
+     - 75.7 (``scan_en``)
+     - 14.8 (``reg_req``)
+     - 14.6 (``reg_rdata[8]``)
 
 The largest margin of each port group, over every check, is given below
 with the port and check where it is reached. The output setup margins in
 it are the 5% late derate of the constraints, which the chip's own derate
 on the clock-to-output arcs also covers.
 
-.. list-table:: Largest margin of each port group (ps), run 16 (commit cca15c9, on run 15's database)
+.. list-table:: Largest margin of each port group (ps), run 23 (commit 81bd9c0)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -769,35 +797,35 @@ on the clock-to-output arcs also covers.
      - ``rate_est_shift_slow``
      - ``rate_est_shift_fast``
    * - ``map_*``
-     - 22.1 (``map_index[47]`` setup)
-     - 13.2 (``map_valid`` setup)
-     - 22.1 (``map_index[47]`` setup)
-     - 13.2 (``map_valid`` setup)
+     - 23.1 (``map_tag[31]`` setup)
+     - 13.7 (``map_tag[31]`` setup)
+     - 23.1 (``map_tag[31]`` setup)
+     - 13.7 (``map_tag[31]`` setup)
    * - ``pal_*``
-     - 26.1 (``pal_color_b[68]`` setup)
-     - 15.2 (``pal_color_b[68]`` setup)
-     - 26.1 (``pal_color_b[68]`` setup)
-     - 15.2 (``pal_color_b[68]`` setup)
+     - 25.3 (``pal_cache_count[0]`` setup)
+     - 15.0 (``pal_cache_count[0]`` setup)
+     - 25.3 (``pal_cache_count[0]`` setup)
+     - 15.0 (``pal_cache_count[0]`` setup)
    * - ``bv_*``
-     - 25.8 (``bv_vector[27]`` setup)
-     - 15.1 (``bv_vector[27]`` setup)
-     - 25.8 (``bv_vector[27]`` setup)
-     - 15.4 (``bv_ready`` setup)
+     - 23.4 (``bv_mask[0]`` setup)
+     - 14.0 (``bv_mask[0]`` setup)
+     - 23.4 (``bv_mask[0]`` setup)
+     - 14.0 (``bv_mask[0]`` setup)
    * - ``res_*``
-     - 28.6 (``res_color_ready`` setup)
-     - 17.1 (``res_color_ready`` setup)
-     - 28.6 (``res_color_ready`` setup)
-     - 17.1 (``res_color_ready`` setup)
+     - 26.7 (``res_color_ready`` setup)
+     - 17.4 (``res_bv_ready`` setup)
+     - 26.7 (``res_color_ready`` setup)
+     - 17.4 (``res_bv_ready`` setup)
    * - ``reg_*``
-     - 24.9 (``reg_rdata[8]`` setup)
-     - 15.3 (``reg_rdata[8]`` setup)
-     - 24.9 (``reg_rdata[8]`` setup)
-     - 15.3 (``reg_rdata[8]`` setup)
+     - 27.7 (``reg_rdata[8]`` setup)
+     - 16.3 (``reg_rdata[8]`` setup)
+     - 27.7 (``reg_rdata[8]`` setup)
+     - 16.3 (``reg_rdata[8]`` setup)
    * - ``scan_*``
-     - 25.5 (``scan_out[0]`` setup)
-     - 15.3 (``scan_out[0]`` setup)
-     - 135.5 (``scan_en`` setup)
-     - 79.6 (``scan_en`` setup)
+     - 24.9 (``scan_out[1]`` setup)
+     - 16.6 (``scan_out[0]`` setup)
+     - 128.4 (``scan_en`` setup)
+     - 75.7 (``scan_en`` setup)
 
 With the early views, output hold through the models is no longer
 optimistic without derates. The block's own on-chip variation still has
@@ -822,7 +850,9 @@ What was not checked
   current density in the chip's grid, were not.
 - Timing of the block flat inside the chip was not run.
 - The sign-off DRC deck ran on 74 of the die's 368 windows, as it samples
-  them. LVS traced the metal to the cells' pins without extracting
+  them, and its 41,754 markers in 16 rules that stock blocks break too
+  were not judged (V4.M5.AUX.2, V7.M8.AUX.2 and V6.M7.AUX.2 hold 25,619 of
+  them; M1.S.2 4,382; LIG.S.4-5 4,157). LVS traced the metal to the cells' pins without extracting
   devices, since the kit has no LVS deck, and the kit has no antenna
   rules.
 - The view check's bounds are derived from how the models are made, but

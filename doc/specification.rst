@@ -571,15 +571,19 @@ registers with no useful skew, because the registers on port paths must
 arrive within the sign-off window around the mean arrival (the larger of
 5% of the period and 30 ps, so 44 ps). The SRAM clock pins are hung on the
 register tree after its synthesis. Each SRAM has a buffer of its own at its
-clock pin, fed two tree levels above the leaf of its nearest bank register,
-so it is clocked ahead of the registers that launch into it. Its inputs
-have a 50 ps hold time and over 300 ps of setup slack, and its read data
-gains from the earlier clock. An index SRAM's clock gate sits in front of
-that buffer and is fed one level higher still. The SRAMs of one tap share
-a buffer there, fed from the level above, so that their wires to the bank
-rows load no register's clock: hung on the tap itself, they made the
-ungated registers, the port strip among them, 41 ps later at SS than the
-registers behind the gates.
+clock pin, fed two tree levels above the leaf of its nearest bank register.
+Its inputs have a 50 ps hold time and over 300 ps of setup slack. An index
+SRAM's clock gate sits in front of that buffer and is fed one level higher
+still. The SRAMs of one tap share a buffer there, fed from the level above,
+so that their wires to the bank rows load no register's clock: hung on the
+tap itself, they made the ungated registers, the port strip among them,
+41 ps later at SS than the registers behind the gates. In the release 1.2
+run (run record 23) the three cost-table SRAMs are clocked 35 to 41 ps
+before the register mean at FF, so their read data gains from the earlier
+clock, while the 16 index SRAMs are clocked 20 to 39 ps after it, about
+50 ps after the registers that launch into them. Hold repair meets their
+input hold time with delay cells on the address, write data and enables
+(818 of the block's 1,649 hold buffers in run record 22).
 
 Four coarse clock gates are RTL instances of ``clock_gate``. Each enable
 is the OR of the unit's own busy signal, the signals that offer it work,
@@ -874,7 +878,9 @@ clock gates, and 9,388.2 um2 of standard cells (run record 21). The
 outline stays at die 150.174 x 225.261 um, which the smaller netlist fills
 to 48.7% at the start. The floorplan check therefore
 holds the starting utilization to at most 52.5%, the 52% that sized the
-outline with its tolerance, rather than to 52% within 0.5.
+outline with its tolerance, rather than to 52% within 0.5. Release 1.2
+(run record 23) is built from this RTL; routed, its cells, taps and macros
+fill 55.3% of the core, against 58.3% in release 1.1.
 
 Build repeatability
 ===================
@@ -889,7 +895,10 @@ database before legalization and legalize and mirror in a new session. A
 build at another thread count is not expected to repeat. The release 1.1
 run (run record 17), a clean clone of a later commit with the same flow
 inputs, gave release 1.0's databases, netlist and parasitics again, bit
-for bit; its GDS differed only in the dates of its headers.
+for bit; its GDS differed only in the dates of its headers. The release
+1.2 run (run record 23) likewise gave run 22's databases, netlist and
+parasitics bit for bit, although run 22 had built its ECO stage again at
+several commits on kept earlier stages.
 
 Hand-off views
 ==============

@@ -77,9 +77,8 @@ def main():
         full = read(os.path.join(work, f"block_full_{mode}_{corner}.txt"))
         model = read(os.path.join(work, f"model_{mode}_{corner}.txt"))
         model["reference"] = full["reference"]
-        for kind in ("nominal", "derated"):
-            block = read(os.path.join(work, f"block_{mode}_{corner}.txt" if kind == "nominal"
-                                      else f"block_derated_{mode}_{corner}.txt"))
+        for kind, prefix in (("nominal", "block"), ("unloaded", "block_unloaded"), ("derated", "block_derated")):
+            block = read(os.path.join(work, f"{prefix}_{mode}_{corner}.txt"))
             print(f"{name} {kind}: {summary(differences(block, model, held))}")
 
 

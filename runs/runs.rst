@@ -171,6 +171,16 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 11,358
+   * - 23 release 1.2
+     - 81bd9c0
+     - 3
+     - GDS, sign-off run (release)
+     - +10.6 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,358
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

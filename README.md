@@ -1,61 +1,63 @@
 # Donousa-RateEst
 
-Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 74,621 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
+Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 68,031 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
 
 ![routed block](runs/rate_est_routed.png)
 
-The picture is of the routed block of release 1.1 (run 17, commit cca15c9).
+The picture is of the routed block of release 1.2 (run 23, commit 81bd9c0).
+
+## Release 1.2
+
+Release 1.2 is commit 81bd9c0. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule.
+
+Release 1.2 is the power and area recovery of release 1.1 at the same function, ports, pin order, `CANDIDATES` and outline: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, the SRAMs of one clock tap hang on a buffer of their own, and the ECO stage repairs setup by sizing and hold on the route's extraction before it routes the block again. The hand-off SDC views are plain SDC and the view check reads them in a session with no sign-off files. The RTL is frozen at 45d27d1 (the specification's RTL freeze section). The figures below come from run 23.
+
+| target (the specification's) | limit | measured |
+|---|---|---|
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +10.6 ps in func, +4.49 ns in shift, met at every corner |
+| hold at FF and SS | 8 ps uncertainty | +14.9 ps at SS, +5.5 ps at FF, in both modes |
+| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the final netlist |
+| logic cells (buffers and ties aside) | about 50,000 | 68,031 at C = 3 (68,040 cells with the 7 buffers and 2 ties) |
+| SRAM macros | 16 + C | 19 |
+| outline | 1.5 times as tall as wide, west edge long, frozen | 150.174 x 225.261 um die, 33,828 um2 (goal 33,828 to 33,829) |
+| starting utilization | 52% | 48.7% at the frozen outline (55.3% routed, with scan flops, clock tree and repair) |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | pin-order file, routed pins and abstract LEF match the interface pin table pin by pin |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 |
+| SLVT share | at most 35% of cells | 0.26% of 75,673 cells |
+| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, 4,096 bits shifted through the final netlist |
+| clock tree | port registers within 44.4 ps of the mean arrival | 19.7 ps at most (SS), 13.8 ps (FF); skew 41.7 ps (FF) and 47.4 ps (SS) at the registers |
+| static IR drop | 3% per rail | 1.90% on VDD, 1.21% on VSS, at 104.8 mW (TT, workload) |
+| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 30 of 30 and 20 of 20 |
+
+The goals of the recovery stand as `[[goal]]` entries in signoff/rate_est.toml, which the sign-off judges, and the hold buffer count is an own script of `make signoff`.
+
+| goal | bound | release 1.1 | release 1.2 |
+|---|---|---|---|
+| cells of the synthesized netlist (`synth_cells`) | at most 72,000 | 80,430 | 68,040 |
+| power at TT on the workload (`power_mw`) | at most 123 mW | 128.37 mW | 104.76 mW |
+| hold buffers in the final database | at most 2,400 | 4,742 | 1,649 |
+| static IR drop on VDD (`ir_drop_pct`) | below 2.67% | 2.669% | 1.90% |
+| sign-off | SIGNOFF PASS, setup and hold met in both modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS; setup +10.6 ps, hold +5.5 ps |
 
 ## Release 1.1
 
-Release 1.1 is commit cca15c9. Its release run (runs/17_release_1_1.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8: `make final`, then `make signoff` once, with no commit pulled in between. The sign-off run, without `--record`, ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv. Every own script in the same `make signoff` passed: the view check (60 of 60 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, and the floorplan check with the pin order against the interface specification's pin table in the pin-order file, the routed database and the abstract LEF. The block is signed off by the specification's rule.
-
-Release 1.1 replaces release 1.0 (commit 288f38c, runs/15_release_1_0.rst), whose Liberty views failed the view check on output hold. The inputs of every stage up to the GDS are the same at both commits, and the release run rebuilt run 15's databases bit for bit; what changed is the hand-off: each Liberty view has an early view for hold, the supplies are supply pins, and the view check's bounds are derived (runs/16_early_views.rst). The figures below come from run 17 unless the last column names another run.
-
-| target (the specification's) | limit | measured | run |
-|---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +17.4 ps in func, +4.32 ns in shift, met at every corner | runs/17_release_1_1.rst |
-| hold at FF and SS | 8 ps uncertainty | +3.8 ps at SS, +6.7 ps at FF, in both modes | runs/17_release_1_1.rst |
-| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles | runs/17_release_1_1.rst |
-| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the final netlist | runs/17_release_1_1.rst |
-| logic cells (buffers and ties aside) | about 50,000 | 74,621 at C = 3, frozen RTL (first synthesis: 74,030 at C = 3, 89,326 at C = 4) | runs/17_release_1_1.rst, runs/01_first_synthesis.rst |
-| SRAM macros | 16 + C | 19 | runs/01_first_synthesis.rst |
-| outline | 1.5 times as tall as wide, west edge long, frozen | 150.174 x 225.261 um die, 33,828 um2 (goal 33,828 to 33,829) | runs/17_release_1_1.rst |
-| starting utilization | 52% | 52.0% at the frozen outline (58% routed, with scan flops, clock tree and repair) | runs/17_release_1_1.rst |
-| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | pin-order file, routed pins and abstract LEF match the interface pin table pin by pin | runs/17_release_1_1.rst |
-| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | runs/17_release_1_1.rst |
-| SLVT share | at most 35% of cells | 0.02% of 85,763 cells | runs/17_release_1_1.rst |
-| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 or 1,623 flops, 4,096 bits shifted through the final netlist | runs/17_release_1_1.rst |
-| clock tree | port registers within 44.4 ps of the mean arrival | 15.6 ps at most (FF), skew 36.5 ps (FF) and 42.9 ps (SS) at the registers | runs/17_release_1_1.rst |
-| static IR drop | 3% per rail | 2.67% on VDD, 1.52% on VSS, at 128.4 mW (TT, workload) | runs/17_release_1_1.rst |
-| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | 100% lines, 100% branches; 30 of 30 and 20 of 20 | runs/17_release_1_1.rst |
-
-## Toward release 1.2
-
-Release 1.1 stays the current release. To rebuild it, check out commit cca15c9 and run `make signoff`. The main branch carries the power and area recovery toward release 1.2, whose RTL is frozen again at 45d27d1 (the specification's RTL freeze section) and which is not signed off yet. Its goals stand as `[[goal]]` entries in signoff/rate_est.toml, and the hold buffer count is an own script of `make signoff`. The breakdown of release 1.1 that the work starts from is run record 18.
-
-| goal | bound | release 1.1 | best so far | run |
-|---|---|---|---|---|
-| cells of the synthesized netlist (`synth_cells`) | at most 72,000 | 80,430 | 68,040 | runs/22_tap_buffers_eco.rst |
-| power at TT on the workload (`power_mw`) | at most 123 mW | 128.37 mW | 104.76 mW | runs/22_tap_buffers_eco.rst |
-| hold buffers in the final database | at most 2,400 | 4,742 | 1,649 | runs/22_tap_buffers_eco.rst |
-| static IR drop (`ir_drop_pct`) | below 2.67% | 2.669% | 1.90% | runs/22_tap_buffers_eco.rst |
-| sign-off | SIGNOFF PASS, setup and hold met in both modes at SS and FF | SIGNOFF PASS | SIGNOFF PASS in a recording run (`record` not applicable there); setup +10.6 ps and hold +5.5 ps at sign-off, port registers 19.7 ps from the mean at SS | runs/22_tap_buffers_eco.rst |
-
-What changed: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, each SRAM's clock buffer is fed two tree levels higher, and the SRAMs of one clock tap hang on a buffer of their own. The ECO stage repairs setup by sizing to a 20 ps margin and hold to 2 ps on the route's extraction before it routes the block again, with a second pass for what that route leaves. The hand-off SDC views are plain SDC, one for each Liberty view, and the view check reads them in a session with no sign-off files. runs/signoff.csv holds run 22's figures, recorded for the release run of 1.2, which is to be a clean clone with an empty build folder and has not been made.
+Release 1.1 is commit cca15c9 (runs/17_release_1_1.rst), signed off with `SIGNOFF PASS` and every own script passing: setup +17.4 ps, hold +3.8 ps, 74,621 logic cells, 4,742 hold buffers, 128.4 mW and 2.67% static IR drop on VDD. To rebuild it, check out commit cca15c9 and run `make signoff` in an empty build folder. The breakdown of release 1.1 that the recovery started from is run record 18, and the release record of 1.2 compares the two.
 
 ## Status
 
-Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit through route at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. RTL freeze is declared at commit 0c6bfc2 (the specification's RTL freeze section); the floorplan sets its outline and the floorplan check and the limits hold it.
+Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst, restated from the release 1.2 run), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. The RTL freeze was reopened for release 1.2 and declared again at commit 45d27d1 (the specification's RTL freeze section); the floorplan sets the outline and the floorplan check and the limits hold it.
 
-Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.5 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.49 ps (`bv_ready`, `shift` at SS); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
+Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.4 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.29 ps (`scan_out[0]`, at FF); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
 
 Known weaknesses and what was not done:
-- In release 1.1, hold repair takes 4,742 buffers (2,522 after the clock tree and 2,220 at global route with a 15 ps margin). Worst hold is +3.8 ps.
-- Static IR drop on VDD is 2.67% against the 3% limit, with ideal supplies on the M9 pin shapes, which leaves a chip 0.33% for its own grid. SRAM power, timing and IR drop are estimates, since the SRAM views are typical only.
-- In release 1.1 the ECO stage changed nothing. On main it routes the whole block again after any change, since routing only the changed nets failed; the second route took about 10 ps of setup from the `reg_rdata` paths through the 66-load read select net in run 22, and that net was not restructured. The ECO's setup repair only sizes cells, since its buffering moves stopped on global routes taken from the routed wires (run 22). Its second pass has not run on a database.
-- The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them.
-- Logic cells are about 1.5 times the planned 50,000 at the smallest legal `CANDIDATES`; the first synthesis record gives the breakdown.
+- Setup margin is +10.6 ps, on the register port's read data (`u_regs.vc_rd_index[0]` to `u_regs.reg_rdata[25]`). Every `reg_rdata` path runs through one 66-load read select net, which was not restructured, and the ECO stage's full reroute took about 10 ps from these paths in run 22.
+- Hold is +5.5 ps at FF, on an index SRAM's write data. The index SRAMs are clocked about 50 ps after the registers that launch into them, and 818 of the 1,649 hold buffers sit on SRAM inputs.
+- The ECO stage's setup repair only sizes cells, since OpenROAD's buffering moves stopped (RSZ-0074) or crashed on global routes taken from the routed wires (run 22). Its second pass, for misses that the first pass's route leaves, has not run on a database.
+- SRAM power, timing and IR drop are estimates, since the SRAM views are typical only. The IR drop assumes ideal supplies on the M9 pin shapes.
+- The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them, and the tool does not judge its 41,754 markers in 16 rules that stock blocks break too (runs/23_release_1_2.rst lists them).
+- Up to run 22 the view check gave an output load below a view's table an infinite bound, so it passed `scan_out[0]` (5 fF against a table from 5.76 fF) without judging it. From commit 81bd9c0 such a load gets a bound derived from the table's curvature, and a port without tables fails.
+- Logic cells are about 1.4 times the planned 50,000 at the smallest legal `CANDIDATES`; the first synthesis record and the breakdown record give the causes.
 - The walk clock gate check binds a probe inside the design, so it runs in an extra bench (runs `mixed` and `reset`). It alone catches the mutant of `u_counter.busy` stuck at 1 in the gate's enable.
 - The abstract blocks M8 and M9 over the whole outline, the block's own supply pins included. The netlist bank access simulation has zero delays.
 - The early Liberty views rest on run-time copies of the kit's cell libraries with each pin capacitance at the low end of its range, written into the build folder. The view check's numeric term (0.02 ps) estimates the timer's rounding, and its measured terms (port wire delay, input shift under the output loads) come from the block's own timing.
