@@ -82,6 +82,23 @@ The view check's timing items, with the bounds of 81bd9c0::
 The block is signed off by the specification's rule: SIGNOFF PASS, and
 every own script passing in the same ``make signoff``.
 
+Release bars
+------------
+
+The sign-off command was also run on the same build with its release
+bars, after ``make signoff`` had ended, with a folder of its own so that
+the release run's report stayed as it was::
+
+   signoff run signoff/rate_est.toml --release -j 8 --out build/signoff_release
+
+It took 790 s and ended with ``SIGNOFF PASS rate_est: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels``. Every item equals the
+release run's, folder names aside, but one: at the release bars the extra bench does not
+count, so ``mutants`` caught 29 of 30 (96.7%, at least 85%) and left
+survivor 12, ``u_counter.busy`` stuck at 1 in the walk clock gate's
+enable. The extra bench's walk gate check is the test that catches it
+(runs ``mixed`` and ``reset``); the locked bench does not.
+
 View check: output loads outside a view's tables
 ------------------------------------------------
 

@@ -8,7 +8,7 @@ The picture is of the routed block of release 1.2 (run 23, commit 81bd9c0).
 
 ## Release 1.2
 
-Release 1.2 is commit 81bd9c0. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule.
+Release 1.2 is commit 81bd9c0. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule. The sign-off command's release bars (`--release`, run afterwards on the same build with a folder of its own) also gave SIGNOFF PASS; there the extra bench does not count, and 29 of 30 mutants are caught, the survivor being the walk clock gate's enable mutant that only the extra bench catches (below).
 
 Release 1.2 is the power and area recovery of release 1.1 at the same function, ports, pin order, `CANDIDATES` and outline: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, the SRAMs of one clock tap hang on a buffer of their own, and the ECO stage repairs setup by sizing and hold on the route's extraction before it routes the block again. The hand-off SDC views are plain SDC and the view check reads them in a session with no sign-off files. The RTL is frozen at 45d27d1 (the specification's RTL freeze section). The figures below come from run 23.
 
