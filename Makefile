@@ -90,6 +90,40 @@ signoff: final
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
 	exit $$failed
 
+# functional change 1 on release 1.2's routed database, in a build folder of its own. The frozen RTL and
+# flow stay as they are; the patch in eco/ is applied to a copy of the RTL, model and testbench, whose
+# cases are generated again from the patched model
+CHANGE1 := build/change1
+CHANGE1_COPY := $(CHANGE1)/patched
+CHANGE1_SOURCES := $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*) $(wildcard tests/cases/*) design.json
+
+define change1_stage
+	@mkdir -p $(CHANGE1)
+	@hash=$$({ sha256sum $(2); } | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(CHANGE1)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running, log in $(CHANGE1)/$(1).log"; \
+	  rm -f $(CHANGE1)/$(1).sha; \
+	  { $(4); } > $(CHANGE1)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(CHANGE1)/$(1).log; exit 1; }; \
+	  echo "$$hash" > $(CHANGE1)/$(1).sha; \
+	fi
+endef
+
+.PHONY: change1-copy change1-synth
+
+change1-copy:
+	$(call change1_stage,1_copy,$(CHANGE1_SOURCES) eco/eco1.patch eco/copy_design.py eco/unused_slots_cases.py,$(CHANGE1)/design.json,\
+	  rm -rf $(CHANGE1_COPY) && mkdir -p $(CHANGE1_COPY) && cp -r rtl model tb tests design.json $(CHANGE1_COPY)/ \
+	  && patch -d $(CHANGE1_COPY) -p1 -s --no-backup-if-mismatch < eco/eco1.patch \
+	  && python3 $(CHANGE1_COPY)/model/gen_cases.py && python3 eco/unused_slots_cases.py $(CHANGE1_COPY) \
+	  && python3 eco/copy_design.py $(CHANGE1_COPY) $(CHANGE1)/design.json)
+
+# the patched copy through the flow's own synthesis, for the equivalence of the changed netlist
+change1-synth: change1-copy
+	$(call change1_stage,2_synth,$(CHANGE1)/1_copy.sha flow/synth.tcl,$(CHANGE1_COPY)/build/rate_est/1_synth.v,\
+	  (cd $(CHANGE1_COPY) && TMPDIR=/tmp yosys -c $(CURDIR)/flow/synth.tcl))
+
 # continuous integration: model tests, the bench with coverage, mutants and planted faults,
 # the flow through placement, early sign-off of the placed database and the floorplan check
 .PHONY: ci model cases

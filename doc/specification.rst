@@ -1196,3 +1196,105 @@ lines give the model's worst optimism against it for input setup, input
 hold and output hold, and the worst port of each port group. That is the
 margin that a chip must add where it times the block through the model
 rather than flat with the netlist and SPEF.
+
+ECO 1: unused candidate slots
+=============================
+
+Rule
+----
+
+Mode decision fills the candidate slots of a pass for which it has no
+palette with size code 7 (n = 9, one color more than a palette holds).
+Costed by the formulas, such a slot can come out cheaper than a real
+candidate and win the comparison. From release 1.3 an unused slot costs
+the largest result instead:
+
+- field k of ``res_map_cost`` is 2^24 - 1 when map k of the block has size
+  code 7;
+- ``res_color_cost`` is 2^24 - 1 when ``pal_size`` is 7.
+
+Nothing else changes. Such a map is still written, walked and counted,
+its cost-table reads still take place, and every other field, the ids,
+``res_color_cand``, the vector stream, the handshakes, the result order,
+the latencies and the 568-cycle block rate stay as in release 1.2. The
+formulas for size code 7 in Index cost and Color cost still describe
+release 1.2, whose database the ECO starts from.
+
+Release 1.3 is release 1.2's routed block with this change made as an
+ECO on its database. The frozen RTL and flow scripts stay as they are, so
+that make still rebuilds release 1.2. The RTL change is kept as a patch
+(eco/), which make applies to a copy of the RTL, the model and the
+testbench in build/eco1/patched, where the test cases are generated again
+from the patched model.
+
+Pipeline
+--------
+
+Index cost. The size codes of a costing sit in ``cost_info`` for its 12
+port steps. They are decoded in step 11 (``MODE_STEP``), when
+``result_id`` is loaded, into one register per map,
+``u_cost.result_unused[k]``, under the same enable. ``cost_info`` cannot
+be used later, because the next costing may load it in the cycle after
+step 11, four cycles before the finished sums reach the result queue.
+``result_unused`` holds until the next step 11, at least 12 cycles on.
+The carry-select sum of map k is ORed with ``result_unused[k]`` on its
+way into the result queue, so the forced field is queued, held and
+returned like any other.
+
+Color cost. The size code reaches stage 3 as ``s2_size``. Stage 3
+registers ``s3_unused`` (``s2_size == 7``), stage 4 passes it on as
+``s4_unused``, and stage 5 loads ``out_cost`` with all ones when it is
+set. Both registers load with ``advance``, so a stall holds the flag with
+its transfer.
+
+Netlist change
+--------------
+
+The ECO script starts from release 1.2's routed database and finds its
+objects by name and by connection: registers by their names, the sum
+bits as the nets that feed all four queue entries of a bit and depend
+only on the accumulator, and the enables as the nets that already load
+``result_id`` and the color cost stage registers. Slacks below are from
+release 1.2 (run record 23, SPEF of the final database, ``func``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - change
+     - cells
+     - paths and present slack
+   * - ``u_cost.result_unused[0..2]``: flip-flop, size-code decode and
+       the enable multiplexer of ``result_id``
+     - 3 x 4
+     - ``cost_info`` to ``result_id``: setup +427 ps at SS, hold +20 ps
+       at FF
+   * - OR of ``result_unused[k]`` into each of the 72 sum bits (an AND
+       with its complement where the netlist carries the inverted bit),
+       plus a driver for each flag
+     - 73 + 3
+     - accumulator to ``queue_cost``: setup +51 ps at SS (bit 23, the
+       carry chain's end), hold +33 ps at FF
+   * - ``u_color.s3_unused``, ``u_color.s4_unused`` with their enable
+       multiplexers
+     - 2 x 3
+     - stage 2 to 3 and 3 to 4: setup +29 ps at SS (``s4_wide``, not
+       touched), hold +26 ps at FF
+   * - ``out_cost`` bits 4 to 11 ORed with the flag under ``advance``
+     - 8 + 1
+     - stage 4 to 5: setup +147 ps at SS, hold +27 ps at FF
+   * - ``out_cost`` bits 0 to 3 and 12 to 23, constant 0 in release 1.2,
+       become one register loaded from ``s4_unused``; the port skid
+       buffer's spare and main registers of those 16 bits take it
+       through an OR gate each
+     - 1 + 3 + 32 + 3
+     - stage 5 to the port register: setup +562 ps at SS, hold +8.1 ps
+       at FF (``spare_data``, the input side)
+
+About 145 cells are added before buffering and hold repair. The new
+registers are plain flip-flops outside the scan chains, so the 8 chains
+keep their 4,096 bits. No cell of release 1.2 is moved or resized, and
+only filler cells are removed, on the sites that the new cells take.
+The touched nets are routed again incrementally. The largest setup risk
+is the sum of bit 23, whose 51 ps must absorb one OR gate and the
+longer wire to it.

@@ -1,0 +1,33 @@
+include = "signoff/rate_est.limits.toml"
+design = "build/change1/design.json"
+
+# release 1.2's routed block with functional change 1, and the patched copy's synthesis
+[files]
+synth = "build/change1/patched/build/rate_est/1_synth.v"
+odb = "build/change1/rate_est/6_final.odb"
+gds = "build/change1/rate_est/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after global placement and the chains are stitched on the clock tree, so the RTL has the scan ports with outputs tied low"
+
+[power]
+workload = "test=workload"
