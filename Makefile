@@ -11,20 +11,22 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 
 # a stage runs again only when the content of its inputs changed since its last good run
 # arguments: stage name, inputs, output, command, and settings that count as inputs
+# a target may keep its stamps and logs elsewhere with a private STAGE_DIR
+STAGE_DIR = $(BUILD)
 define stage
-	@mkdir -p $(BUILD)
+	@mkdir -p $(STAGE_DIR)
 	@hash=$$({ sha256sum $(2); $(if $(5),echo "$(5)";) } | sha256sum | cut -c1-64); \
-	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha 2>/dev/null)" ]; then \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAGE_DIR)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
-	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
-	  rm -f $(BUILD)/$(1).sha; \
-	  { $(4); } > $(BUILD)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(BUILD)/$(1).log; exit 1; }; \
-	  echo "$$hash" > $(BUILD)/$(1).sha; \
+	  echo "$(1): running, log in $(STAGE_DIR)/$(1).log"; \
+	  rm -f $(STAGE_DIR)/$(1).sha; \
+	  { $(4); } > $(STAGE_DIR)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(STAGE_DIR)/$(1).log; exit 1; }; \
+	  echo "$$hash" > $(STAGE_DIR)/$(1).sha; \
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan cts route eco final views signoff
+.PHONY: synth floorplan pdn place check-floorplan cts route eco final views handoff-views signoff
 
 synth:
 	$(call stage,1_synth,$(SOURCES) flow/synth.tcl,$(BUILD)/1_synth.v,TMPDIR=/tmp yosys -c flow/synth.tcl)
@@ -65,6 +67,10 @@ EARLY_VIEW = VIEW_DELAY=early $(OPENROAD) flow/views.tcl && python3 flow/liberty
 SDC_VIEWS := VIEW_OUTPUT=sdc VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && VIEW_OUTPUT=sdc VIEW_CORNER=fast $(OPENROAD) flow/views.tcl \
   && VIEW_OUTPUT=sdc VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl && VIEW_OUTPUT=sdc VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) flow/views.tcl
 views: final
+	@$(MAKE) --no-print-directory handoff-views
+
+# the views of the routed block in $(BUILD), which a functional change also takes from its own build folder
+handoff-views:
 	$(call stage,9_views_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/views.tcl flow/liberty_supplies.py constraints/func.sdc constraints/shift.sdc,$(BUILD)/views/rate_est_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_slow.lib && $(SDC_VIEWS))
 	$(call stage,9_views_fast,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/liberty_supplies.py constraints/func.sdc,$(BUILD)/views/rate_est_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_fast.lib)
 	$(call stage,9_views_shift_slow,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/liberty_supplies.py constraints/shift.sdc,$(BUILD)/views/rate_est_shift_slow.lib,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl && python3 flow/liberty_supplies.py $(BUILD)/views/rate_est_shift_slow.lib)
@@ -88,6 +94,7 @@ signoff: final
 	bash sim/run_scan_shift.sh || failed=1; \
 	HOLD_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
+	$(MAKE) --no-print-directory change1-signoff || failed=1; \
 	exit $$failed
 
 # functional change 1 on release 1.2's routed database, in a build folder of its own. The frozen RTL and
@@ -97,23 +104,12 @@ CHANGE1 := build/change1
 CHANGE1_COPY := $(CHANGE1)/patched
 CHANGE1_SOURCES := $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*) $(wildcard tests/cases/*) design.json
 
-define change1_stage
-	@mkdir -p $(CHANGE1)
-	@hash=$$({ sha256sum $(2); } | sha256sum | cut -c1-64); \
-	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(CHANGE1)/$(1).sha 2>/dev/null)" ]; then \
-	  echo "$(1): inputs unchanged"; \
-	else \
-	  echo "$(1): running, log in $(CHANGE1)/$(1).log"; \
-	  rm -f $(CHANGE1)/$(1).sha; \
-	  { $(4); } > $(CHANGE1)/$(1).log 2>&1 || { echo "$(1) failed:"; tail -20 $(CHANGE1)/$(1).log; exit 1; }; \
-	  echo "$$hash" > $(CHANGE1)/$(1).sha; \
-	fi
-endef
+change1-copy change1-synth change1-plan change1: private STAGE_DIR := $(CHANGE1)
 
 .PHONY: change1-copy change1-synth
 
 change1-copy:
-	$(call change1_stage,1_copy,$(CHANGE1_SOURCES) eco/eco1.patch eco/copy_design.py eco/unused_slots_cases.py,$(CHANGE1)/design.json,\
+	$(call stage,1_copy,$(CHANGE1_SOURCES) eco/eco1.patch eco/copy_design.py eco/unused_slots_cases.py,$(CHANGE1)/design.json,\
 	  rm -rf $(CHANGE1_COPY) && mkdir -p $(CHANGE1_COPY) && cp -r rtl model tb tests design.json $(CHANGE1_COPY)/ \
 	  && patch -d $(CHANGE1_COPY) -p1 -s --no-backup-if-mismatch < eco/eco1.patch \
 	  && python3 $(CHANGE1_COPY)/model/gen_cases.py && python3 eco/unused_slots_cases.py $(CHANGE1_COPY) \
@@ -121,8 +117,42 @@ change1-copy:
 
 # the patched copy through the flow's own synthesis, for the equivalence of the changed netlist
 change1-synth: change1-copy
-	$(call change1_stage,2_synth,$(CHANGE1)/1_copy.sha flow/synth.tcl,$(CHANGE1_COPY)/build/rate_est/1_synth.v,\
+	$(call stage,2_synth,$(CHANGE1_COPY)/design.json $(CHANGE1_COPY)/rtl/*.sv flow/synth.tcl,$(CHANGE1_COPY)/build/rate_est/1_synth.v,\
 	  (cd $(CHANGE1_COPY) && TMPDIR=/tmp yosys -c $(CURDIR)/flow/synth.tcl))
+
+.PHONY: change1-plan change1 change1-views change1-signoff
+
+# the edits and the scan chains of the changed block, drawn from release 1.2's netlist, layout and chains
+change1-plan: final change1-synth
+	$(call stage,3_plan,$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/5_scan_chains.rpt eco/change1_plan.py,$(CHANGE1)/plan.tcl,\
+	  mkdir -p $(CHANGE1)/rate_est && python3 eco/change1_plan.py $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/5_scan_chains.rpt \
+	  $(CHANGE1)/plan.tcl $(CHANGE1)/rate_est/5_scan_chains.rpt)
+
+# the change on release 1.2's routed database: new cells on filler sites, the touched nets routed again
+change1: change1-plan
+	$(call stage,4_change,$(BUILD)/6_final.odb $(CHANGE1)/plan.tcl eco/change1.tcl flow/corners.tcl flow/stream_gds.py constraints/func.sdc,$(CHANGE1)/rate_est/6_final.gds,\
+	  $(OPENROAD) eco/change1.tcl)
+
+# hand-off views of the changed block, made by the flow's own recipes in a root whose build/rate_est is the change's folder
+change1-views: change1
+	@mkdir -p $(CHANGE1)/root/build
+	@ln -sfn ../../rate_est $(CHANGE1)/root/build/rate_est
+	@for item in Makefile design.json flow constraints rtl; do ln -sfn $(CURDIR)/$$item $(CHANGE1)/root/$$item; done
+	@$(MAKE) --no-print-directory -C $(CHANGE1)/root handoff-views
+
+# sign-off of the changed block and the own scripts on it
+change1-signoff: change1
+	@failed=0; \
+	$(MAKE) --no-print-directory change1-views || failed=1; \
+	python3 eco/compare_pins.py $(BUILD)/views/rate_est.lef $(CHANGE1)/rate_est/views/rate_est.lef || failed=1; \
+	signoff run signoff/rate_est_eco1.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/bank_latency bash sim/run_bank_latency.sh $(CHANGE1)/rate_est/6_final.v || failed=1; \
+	RTL_ROOT=$(CURDIR)/$(CHANGE1_COPY) BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/reset_x bash sim/run_reset_x.sh || failed=1; \
+	SCAN_CHAINS=$(CHANGE1)/rate_est/5_scan_chains.rpt BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/scan_shift bash sim/run_scan_shift.sh $(CHANGE1)/rate_est/6_final.v || failed=1; \
+	HOLD_DB=$(CHANGE1)/rate_est/6_final.odb HOLD_SPEF=$(CHANGE1)/rate_est/6_final.spef HOLD_REPORT=$(CHANGE1)/rate_est/hold_buffers.rpt \
+	  $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
+	PLACED_DB=$(CHANGE1)/rate_est/6_final.odb ABSTRACT_LEF=$(CHANGE1)/rate_est/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
+	exit $$failed
 
 # continuous integration: model tests, the bench with coverage, mutants and planted faults,
 # the flow through placement, early sign-off of the placed database and the floorplan check
@@ -133,6 +163,9 @@ ci:
 	$(MAKE) place CI_PLACEMENT=1
 	signoff run signoff/rate_est.toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
 	$(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory change1-copy
+	python3 -m pytest -q -p no:cacheprovider $(CHANGE1_COPY)/model
+	signoff run signoff/rate_est_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/ci_change1
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -373,3 +373,91 @@ capture, the physical hookup, and the bank access latency.
      - The Clocking section says A+4.
      - four-state reset simulation
 
+
+Functional change 1
+===================
+
+The plan of the specification's ECO 1 section (the rule, the pipeline
+and the netlist change) was reviewed before the netlist was changed, by
+working cases through the specification, the RTL patch and release 1.2's
+netlist, with simulations of the patched RTL and of two of the planned
+netlist edits modelled in RTL. The RTL patch met the rule in every case
+worked through: an unused slot in each map position and in the color
+stream, a block whose every slot is unused, back-to-back blocks with
+different unused slots while the result queue is full, reset in
+mid-block, back-pressure on both result channels, and a color stall that
+holds a size-7 transfer in stages 3 to 5. The faults were in the netlist
+plan and the test set-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The plan ORed the flag into the D input of the port skid buffer's
+       registers of cost bits 0 to 3 and 12 to 23. With
+       ``res_color_ready`` low, a luma transfer of size 0 taken at edge T
+       and a size-7 transfer at T+1, the held first result (0x000130)
+       turns into 0xFFF13F at T+7. The modelled netlist failed the bench
+       run ``random``.
+     - high
+     - The flag enters through the input leg only. The net that carries
+       ``spare_valid`` AND the spare register into both registers of a
+       bit becomes (spare_valid ? spare : flag), so a held result stays.
+     - ``equiv`` and ``gatesim`` of rate_est_eco1
+   * - C2
+     - Bits 0 to 3 of every map field: the nets that carry the sum into
+       the four queue entries also feed the accumulator's next state (the
+       QN of ``acc_sum[0]`` for bit 0). Forcing such a net forces the
+       accumulator of the next block, so after a block with codes
+       (7, 0, 0) the next block's field 0 came out 896 instead of 893.
+     - high
+     - A force gate takes over only the loads inside the queue entries'
+       input logic. The accumulator keeps the unforced net.
+     - ``equiv`` of rate_est_eco1, ``gatesim`` of bench run ``unused``
+   * - C3
+     - Bit 15 of field 0 has no single net into all four entries. Entry 2
+       takes the sum directly and the others through a buffer, so a gate
+       on the buffered net leaves every fourth result unforced in bit 15.
+     - medium
+     - Both nets get a force gate, 73 gates for the 72 bits.
+     - ``equiv`` of rate_est_eco1
+   * - C4
+     - The six new registers were planned as plain flip-flops outside the
+       scan chains. The flags then cannot be set or observed by scan, so
+       the decode logic and the force gates cannot be tested, and a flag
+       at X in capture hides the sums behind it.
+     - medium
+     - The registers are scan flip-flops. Each joins a chain after the
+       nearest chain flop on its own clock net whose successor is on the
+       same net, so chains 1, 2 and 3 grow to 1,624, 1,624 and 1,625
+       flops. The plan's remark that the chains keep 4,096 bits was also
+       wrong: the chains hold 12,979 flops, and 4,096 is the number of
+       bits that the shift simulation checks.
+     - scan shift simulation of the changed netlist
+   * - C5
+     - The case set of the ``unused`` run was still empty, so that run
+       stopped on a missing case file, and the regenerated back-pressure
+       and reset cases draw size codes 0 to 6 only.
+     - medium
+     - The ``unused`` case set covers unused slots in every map position
+       and combination, blocks back to back under back-pressure, and
+       size-7 color transfers among ordinary ones.
+     - bench run ``unused``
+   * - C6
+     - The interface specification still costed size code 7 by the
+       formulas, the ECO section named another copy folder than the
+       build, and the change's sign-off configuration had no [frozen]
+       table, so the claim that no cell of release 1.2 moves was never
+       checked.
+     - low
+     - The interface rows of ``res_map_cost``, ``res_color_cost`` and
+       size code 7 give release 1.3's result, the folder is
+       build/change1/patched, and the configuration has its [frozen]
+       table.
+     - ``frozen`` of rate_est_eco1

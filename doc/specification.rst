@@ -1224,8 +1224,11 @@ Release 1.3 is release 1.2's routed block with this change made as an
 ECO on its database. The frozen RTL and flow scripts stay as they are, so
 that make still rebuilds release 1.2. The RTL change is kept as a patch
 (eco/), which make applies to a copy of the RTL, the model and the
-testbench in build/eco1/patched, where the test cases are generated again
-from the patched model.
+testbench in build/change1/patched, where the test cases are generated
+again from the patched model. There the testbench reads its cases and has
+one more run, ``unused``, which takes the back-pressure procedure on a
+case of unused slots in every map position, in every combination and in
+blocks back to back, and of size-7 color transfers among ordinary ones.
 
 Pipeline
 --------
@@ -1250,12 +1253,18 @@ its transfer.
 Netlist change
 --------------
 
-The ECO script starts from release 1.2's routed database and finds its
-objects by name and by connection: registers by their names, the sum
-bits as the nets that feed all four queue entries of a bit and depend
-only on the accumulator, and the enables as the nets that already load
-``result_id`` and the color cost stage registers. Slacks below are from
-release 1.2 (run record 23, SPEF of the final database, ``func``).
+The ECO script starts from release 1.2's routed database, and the edits
+are drawn from its netlist by query: registers by their names, and nets
+by what they drive and depend on. The sum bits are the nets in the queue
+entries' input logic that depend on the accumulator alone and feed a gate
+that does not. Each is checked by simulation of its cone to be the bit or
+its complement. Bits 0 to 3 of each field share their net with the
+accumulator's next state, so a force gate takes over only the loads in
+the queue entries' input logic. Bit 15 of field 0 reaches entry 2
+directly and the other entries through a buffer, and both nets get a
+gate. The enables are the nets that already load ``result_id`` and the
+color stages' registers. Slacks below are from release 1.2 (run record
+23, SPEF of the final database, ``func``).
 
 .. list-table::
    :header-rows: 1
@@ -1264,37 +1273,41 @@ release 1.2 (run record 23, SPEF of the final database, ``func``).
    * - change
      - cells
      - paths and present slack
-   * - ``u_cost.result_unused[0..2]``: flip-flop, size-code decode and
-       the enable multiplexer of ``result_id``
-     - 3 x 4
+   * - ``u_cost.result_unused[0..2]``: scan flip-flop, size-code decode
+       and the enable multiplexer of ``result_id``, and a driver for the
+       flag
+     - 3 x 5
      - ``cost_info`` to ``result_id``: setup +427 ps at SS, hold +20 ps
        at FF
-   * - OR of ``result_unused[k]`` into each of the 72 sum bits (an AND
-       with its complement where the netlist carries the inverted bit),
-       plus a driver for each flag
-     - 73 + 3
+   * - OR of ``result_unused[k]`` into each sum bit (an AND with its
+       complement where the netlist carries the inverted bit)
+     - 73
      - accumulator to ``queue_cost``: setup +51 ps at SS (bit 23, the
        carry chain's end), hold +33 ps at FF
    * - ``u_color.s3_unused``, ``u_color.s4_unused`` with their enable
-       multiplexers
-     - 2 x 3
+       multiplexers, and the size-code decode
+     - 2 x 3 + 1
      - stage 2 to 3 and 3 to 4: setup +29 ps at SS (``s4_wide``, not
        touched), hold +26 ps at FF
    * - ``out_cost`` bits 4 to 11 ORed with the flag under ``advance``
-     - 8 + 1
+     - 8 + 2
      - stage 4 to 5: setup +147 ps at SS, hold +27 ps at FF
    * - ``out_cost`` bits 0 to 3 and 12 to 23, constant 0 in release 1.2,
-       become one register loaded from ``s4_unused``; the port skid
-       buffer's spare and main registers of those 16 bits take it
-       through an OR gate each
-     - 1 + 3 + 32 + 3
+       become one register loaded from ``s4_unused``. In the port skid
+       buffer, the net that carries ``spare_valid`` AND the spare register
+       of such a bit into both its registers becomes (spare_valid ? spare
+       : flag), an OR with (NOT spare_valid AND flag), so a held result
+       keeps its value.
+     - 3 + 2 + 16
      - stage 5 to the port register: setup +562 ps at SS, hold +8.1 ps
        at FF (``spare_data``, the input side)
 
-About 145 cells are added before buffering and hold repair. The new
-registers are plain flip-flops outside the scan chains, so the 8 chains
-keep their 4,096 bits. No cell of release 1.2 is moved or resized, and
-only filler cells are removed, on the sites that the new cells take.
+That is 126 cells before hold repair. The six new registers are scan
+flip-flops. Each joins a chain after the nearest chain flop on its own
+clock net whose successor is on the same net, so chains 1, 2 and 3 grow
+to 1,624, 1,624 and 1,625 flops. No cell of release 1.2 is moved or
+resized, and only filler cells are removed, on the sites that the new
+cells take, each new cell on a run of whole fillers exactly its width.
 The touched nets are routed again incrementally. The largest setup risk
 is the sum of bit 23, whose 51 ps must absorb one OR gate and the
 longer wire to it.

@@ -31,3 +31,27 @@ reason = "scan flops replace the plain flops after global placement and the chai
 
 [power]
 workload = "test=workload"
+
+# release 1.2's routed block, which the change keeps but for its own cells, the fillers under them and its
+# touched nets; the supply layers above the signal routing stay as they are
+[frozen]
+start = "build/rate_est/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
+[[goal]]
+figure = "bench_block_cycles"
+min = 568
+max = 568
