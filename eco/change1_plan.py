@@ -230,16 +230,16 @@ for k in range(CANDIDATES):
     codes = [pin_net(register(f"u_cost.cost_info[{14 + 3 * k + bit}]$_DFFE_PP_"), "QN") for bit in range(3)]
     flop = f"u_cost.result_unused[{k}]$_DFFE_PP_"
     emit("net", f"change1_map_used_{k}")
-    emit("net", f"change1_map_hold_{k}")
+    emit("net", f"change1_map_held_{k}")
     emit("net", f"change1_map_next_{k}")
     emit("net", f"change1_map_unused_n_{k}")
     emit("net", f"change1_map_unused_{k}")
     emit("cell", f"change1_map_decode_{k}", "OR3x1_ASAP7_75t_L",
          f"A {codes[0]} B {codes[1]} C {codes[2]} Y change1_map_used_{k}")
     emit("cell", f"change1_map_hold_{k}", "OR2x2_ASAP7_75t_L",
-         f"A change1_map_unused_n_{k} B {map_enable} Y change1_map_hold_{k}")
+         f"A change1_map_unused_n_{k} B {map_enable} Y change1_map_held_{k}")
     emit("cell", f"change1_map_mux_{k}", "OAI21x1_ASAP7_75t_L",
-         f"A1 change1_map_used_{k} A2 {map_disable} B change1_map_hold_{k} Y change1_map_next_{k}")
+         f"A1 change1_map_used_{k} A2 {map_disable} B change1_map_held_{k} Y change1_map_next_{k}")
     previous, following = scan_link(flop, map_clock, positions[result_id])
     emit("cell", flop, "SDFHx1_ASAP7_75t_L", f"CLK {map_clock} D change1_map_next_{k} QN change1_map_unused_n_{k} "
          f"SE {pin_net(previous, 'SE')} SI {pin_net(previous, 'QN')}")
@@ -326,13 +326,13 @@ previous = "change1_color_used"
 for stage, flop, neighbor in [("s3", "u_color.s3_unused$_DFFE_PP_", "u_color.s3_id[0]$_DFFE_PP_"),
                               ("s4", "u_color.s4_unused$_DFFE_PP_", "u_color.s4_id[0]$_DFFE_PP_"),
                               ("out", "u_color.out_cost[0]$_DFFE_PP_", "u_color.out_cost[4]$_DFFE_PP_")]:
-    emit("net", f"change1_color_{stage}_hold")
+    emit("net", f"change1_color_{stage}_held")
     emit("net", f"change1_color_{stage}_next")
     emit("net", f"change1_color_{stage}_n")
     emit("cell", f"change1_color_{stage}_hold", "AO21x1_ASAP7_75t_L",
-         f"A1 {stalled[0]} A2 {stalled[1]} B {previous} Y change1_color_{stage}_hold")
+         f"A1 {stalled[0]} A2 {stalled[1]} B {previous} Y change1_color_{stage}_held")
     emit("cell", f"change1_color_{stage}_mux", "OAI21x1_ASAP7_75t_L",
-         f"A1 change1_color_{stage}_n A2 {advance} B change1_color_{stage}_hold Y change1_color_{stage}_next")
+         f"A1 change1_color_{stage}_n A2 {advance} B change1_color_{stage}_held Y change1_color_{stage}_next")
     clock = pin_net(register(neighbor), "CLK")
     previous, following = scan_link(flop, clock, positions[neighbor])
     emit("cell", flop, "SDFHx1_ASAP7_75t_L", f"CLK {clock} D change1_color_{stage}_next QN change1_color_{stage}_n "
@@ -342,15 +342,15 @@ for stage, flop, neighbor in [("s3", "u_color.s3_unused$_DFFE_PP_", "u_color.s3_
 
 # color cost bits 4 to 11 take the flag under advance
 emit("net", "change1_color_s4_unused")
-emit("net", "change1_color_force")
+emit("net", "change1_color_forced")
 emit("cell", "change1_color_s4_flag", "INVx1_ASAP7_75t_L", "A change1_color_s4_n Y change1_color_s4_unused")
-emit("cell", "change1_color_force", "AND2x2_ASAP7_75t_L", f"A {advance} B change1_color_s4_unused Y change1_color_force")
+emit("cell", "change1_color_force", "AND2x2_ASAP7_75t_L", f"A {advance} B change1_color_s4_unused Y change1_color_forced")
 for bit in range(4, 12):
     flop = register(f"u_color.out_cost[{bit}]$_DFFE_PP_")
     net = pin_net(flop, "D")
-    emit("net", f"change1_color_cost_{bit}")
-    emit("cell", f"change1_color_cost_{bit}", "OR2x2_ASAP7_75t_L", f"A {net} B change1_color_force Y change1_color_cost_{bit}")
-    emit("move", net, f"change1_color_cost_{bit}", f"{flop} D")
+    emit("net", f"change1_color_cost_{bit}_forced")
+    emit("cell", f"change1_color_cost_{bit}", "OR2x2_ASAP7_75t_L", f"A {net} B change1_color_forced Y change1_color_cost_{bit}_forced")
+    emit("move", net, f"change1_color_cost_{bit}_forced", f"{flop} D")
 
 # port skid buffer: the 16 cost bits that were constant take the flag where the spare register is empty
 spare_empty = None
@@ -367,12 +367,18 @@ for bit in list(range(4)) + list(range(12, 24)):
     if spare_empty is None:
         spare_empty = empty
         emit("net", "change1_port_unused")
-        emit("net", "change1_port_fill")
+        emit("net", "change1_port_filled")
         emit("cell", "change1_port_flag", "INVx1_ASAP7_75t_L", "A change1_color_out_n Y change1_port_unused")
-        emit("cell", "change1_port_fill", "AND2x2_ASAP7_75t_L", f"A {spare_empty} B change1_port_unused Y change1_port_fill")
-    emit("net", f"change1_port_cost_{bit}")
-    emit("cell", f"change1_port_cost_{bit}", "OR2x2_ASAP7_75t_L", f"A {net} B change1_port_fill Y change1_port_cost_{bit}")
-    emit("move", net, f"change1_port_cost_{bit}", " ".join(f"{name} {pin}" for name, pin in loads[net]))
+        emit("cell", "change1_port_fill", "AND2x2_ASAP7_75t_L", f"A {spare_empty} B change1_port_unused Y change1_port_filled")
+    emit("net", f"change1_port_cost_{bit}_forced")
+    emit("cell", f"change1_port_cost_{bit}", "OR2x2_ASAP7_75t_L", f"A {net} B change1_port_filled Y change1_port_cost_{bit}_forced")
+    emit("move", net, f"change1_port_cost_{bit}_forced", " ".join(f"{name} {pin}" for name, pin in loads[net]))
+
+# a net named like a cell stops Yosys from reading the written netlist
+cell_names = {line.split()[1].strip("{}") for line in plan if line.startswith("cell ")}
+net_names = {line.split()[1].strip("{}") for line in plan if line.startswith("net ")}
+if cell_names & net_names:
+    fail(f"nets named like cells: {' '.join(sorted(cell_names & net_names))}")
 
 with open(plan_path, "w") as output:
     output.write("# generated by eco/change1_plan.py from the netlist of release 1.2\n")
