@@ -1311,3 +1311,26 @@ cells take, each new cell on a run of whole fillers exactly its width.
 The touched nets are routed again incrementally. The largest setup risk
 is the sum of bit 23, whose 51 ps must absorb one OR gate and the
 longer wire to it.
+
+Build and sign-off
+------------------
+
+``make change1`` draws the edit list from release 1.2's netlist, layout
+and scan chain report (eco/change1_plan.py) and makes the change on the
+routed database (eco/change1.tcl). The changed block, its netlist, SPEF,
+GDS and scan chain report are written to build/change1/rate_est, and
+``make change1-views`` writes its hand-off views there by the flow's own
+recipes, with the view check. The abstract's pins are compared with
+release 1.2's, pin by pin (eco/compare_pins.py).
+
+The sign-off configuration rate_est_eco1 includes the same limits as
+rate_est. Its design is the patched copy, and its synthesized netlist is
+the copy's synthesis by the flow's script, so that ``equiv`` and ``rtl``
+prove the changed netlist against the patched RTL. Its [frozen] table
+starts from release 1.2's database and keeps the ports, pin shapes, pin
+order, outline, placement and clock tree, with the supply layers M8 and
+M9 unchanged. Its goals are the change's targets: at most 300 cells
+added, no cell moved, at most 1,500 nets routed again, and the sustained
+block rate still 568 cycles. ``make signoff`` signs off release 1.2's
+database as before, then makes the change and signs off the changed
+block with its own scripts.

@@ -38,6 +38,9 @@ workload = "test=workload"
 start = "build/rate_est/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
+except = ["u_cost.result_unused[0]$_DFFE_PP_", "u_cost.result_unused[1]$_DFFE_PP_", "u_cost.result_unused[2]$_DFFE_PP_",
+          "u_color.s3_unused$_DFFE_PP_", "u_color.s4_unused$_DFFE_PP_", "u_color.out_cost[0]$_DFFE_PP_"]
+reason = "the change adds six registers, the unused-slot flags of the specification's ECO 1 section, each on the clock leaf of its neighbor, so the clock tree gains six sinks"
 
 [[goal]]
 figure = "cells_added"
