@@ -13,21 +13,54 @@ which carries every data port. The register port, the reset, scan and the
 clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
-The figures below were measured on the release 1.2 run (run 23, commit
-81bd9c0), a clean clone built at one commit, and each table names its run
-in its title. They were read from that run's routed database, final
-parasitics, views and sign-off report with the project's report scripts
-(flow/report_integration.tcl, one mode and corner a session;
-flow/report_edges.py; flow/report_view_differences.py), and from the
-sign-off report itself. Release 1.1 (run 17, commit cca15c9) is described
-by these notes as they stood at that commit. Figures that rest on the SRAM
+Release 1.3 is release 1.2's block with functional change 1 made on its
+routed database (section Release 1.3 below, and the specification's ECO
+1 section). The figures below were measured on the changed block of run
+25 (commit bdb20b0), whose database, netlist and layout the release 1.3
+run (run 26, commit 38cf2a5) built again from a clean clone, and each
+table names its run in its title. They were read from the routed
+database, final parasitics, views and sign-off report with the project's
+report scripts (flow/report_integration.tcl, one mode and corner a
+session; flow/report_edges.py; flow/report_view_differences.py), and from
+the sign-off report itself. Releases 1.2 (run 23, commit 81bd9c0) and 1.1
+(run 17, commit cca15c9) are described by these notes as they stood at
+those commits. Figures that rest on the SRAM
 views are estimates, because those views are typical only (see Hand-off
 views).
+
+Release 1.3
+===========
+
+Release 1.3 changes one rule of the result streams. A candidate slot
+with palette size code 7 is an unused slot, and its cost is the largest
+result, 2^24 - 1: field k of ``res_map_cost`` for a map whose size code
+is 7, and ``res_color_cost`` for a transfer whose ``pal_size`` is 7.
+Legal costs stay below 2^21 (the specification's Index cost section), so
+mode decision's comparison never picks such a slot. Such a map is still
+written and walked, so a block's timing through the block is as before.
+Nothing else changes at the boundary: ports, handshakes, result order,
+latency and the 568-cycle block rate are those of release 1.2.
+
+The change was made on release 1.2's routed database. The outline, the
+pins, the pin order, the placement of every cell of release 1.2, the
+clock tree and the M8 and M9 supply layers are kept, as the sign-off's
+[frozen] check confirms. The abstract's 983 pins equal release 1.2's pin
+by pin. 126 cells were added on filler sites and 270 nets were routed
+again. For the chip, what changes is the following:
+
+- the timing views, written again from the changed block. The port
+  budgets count from the register nearest the mean clock arrival, and
+  with the six new registers that is another register, whose early
+  arrival at FF is 1.3 ps earlier. That takes 1.3 ps of hold from every
+  input at FF and adds it to the outputs (Port timing);
+- the scan chains 1, 2 and 3, which grew by six flip-flops in all, so
+  chain 2 no longer inverts and chain 3 now does (Scan);
+- power, 0.01 mW more at TT on the workload (Power).
 
 Placement
 =========
 
-.. list-table:: Outline, run 23 (commit 81bd9c0)
+.. list-table:: Outline, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 30 70
 
@@ -54,7 +87,7 @@ to keep them on the chip's tracks.
 Pins
 ----
 
-.. list-table:: Signal pins, run 23 (commit 81bd9c0)
+.. list-table:: Signal pins, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 10 8 22 24 18 18
 
@@ -101,7 +134,7 @@ block's own supply pins. The chip's router keeps the kit's spacing to the
 obstruction by itself. The table gives the block's nearest shapes to each
 edge and what the chip must leave there.
 
-.. list-table:: Edges of the block, run 23 (commit 81bd9c0)
+.. list-table:: Edges of the block, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 10 50 40
 
@@ -144,10 +177,10 @@ the block; every gate is open while ``scan_en`` is high (the
 specification, section Clocking). Each SRAM clock pin has a buffer of its
 own, and the SRAMs of one clock tap share a buffer fed from the level above
 the tap, so that their wires load no register's clock. The index SRAMs are
-clocked 20 to 39 ps after the register mean at FF, and the three
-cost-table SRAMs 35 to 41 ps before it.
+clocked 20.8 to 39.5 ps after the register mean at FF, and the three
+cost-table SRAMs 35.5 to 40.6 ps before it.
 
-.. list-table:: Clock arrival from the ``clk`` pin (ps), run 23 (commit 81bd9c0)
+.. list-table:: Clock arrival from the ``clk`` pin (ps), run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 7 9 9 9 9 8 9 9 9 11 11
 
@@ -164,61 +197,61 @@ cost-table SRAMs 35 to 41 ps before it.
      - cost-table SRAM clock pins
    * - SS
      - ideal
-     - 255.5
-     - 277.5
-     - 300.8
-     - 45.3
-     - 256.3
-     - 279.6
-     - 291.2
+     - 255.0
+     - 277.1
+     - 300.7
+     - 45.8
+     - 256.5
+     - 279.7
+     - 291.5
      - 283.8 to 305.6
-     - 209.5 to 215.4
+     - 208.9 to 214.7
    * - SS
      - BUFx2
-     - 302.4
-     - 324.9
-     - 349.8
-     - 47.4
-     - 305.2
-     - 328.6
-     - 340.2
+     - 301.9
+     - 324.5
+     - 349.7
+     - 47.8
+     - 305.5
+     - 328.7
+     - 340.5
      - 332.7 to 354.5
-     - 256.4 to 262.3
+     - 255.8 to 261.7
    * - FF
      - ideal
-     - 157.5
-     - 175.2
-     - 199.2
-     - 41.7
-     - 166.1
+     - 157.3
+     - 174.9
+     - 199.1
+     - 41.9
+     - 165.9
      - 180.1
      - 189.0
      - 195.7 to 214.4
-     - 134.6 to 139.8
+     - 134.3 to 139.5
    * - FF
      - BUFx2
-     - 174.8
-     - 192.5
-     - 216.5
-     - 41.7
-     - 183.4
+     - 174.5
+     - 192.2
+     - 216.4
+     - 41.9
+     - 183.1
      - 197.4
      - 206.3
      - 213.0 to 231.7
-     - 151.9 to 157.0
+     - 151.6 to 156.7
 
 Each arrival is the mean of the early and the late arrival with 5% OCV, on
 the final parasitics, with one corner loaded in each session. The BUFx2
 rows are the conditions of sign-off, whose constraints drive every input
 with ``BUFx2_ASAP7_75t_L``. The ideal rows take that driver away and are
 what a strong chip driver sees. The 1,627 port registers (those within one
-stage of a port) lie within 19.7 ps (SS) and 13.8 ps (FF) of the mean of
+stage of a port) lie within 19.0 ps (SS) and 14.1 ps (FF) of the mean of
 all registers as signed off, inside the sign-off window of 44.4 ps. At TT
-the mean is 212.8 ps with an ideal driver and 240.4 ps as signed off.
+the mean is 212.4 ps with an ideal driver and 240.0 ps as signed off.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
-take the ``clk`` pin as a sink 277.5 ps (SS) and 175.2 ps (FF) deep, plus
+take the ``clk`` pin as a sink 277.1 ps (SS) and 174.9 ps (FF) deep, plus
 the delay of its own driver into the pin (14.6 fF at SS), and balance it
 against the registers of mode decision and of the control hub that
 exchange data with the block. Skew between the two sides is not in the
@@ -226,7 +259,7 @@ slack figures below and comes off them. A late block clock takes hold
 slack from the inputs and setup slack from the outputs, and an early one
 the reverse. The Liberty views are written without the constraints'
 driver, so their clock-tree arcs belong with the ideal rows
-(``rate_est_slow.lib`` gives 204.1 ps to the earliest and 314.6 ps to the
+(``rate_est_slow.lib`` gives 203.4 ps to the earliest and 314.6 ps to the
 latest clock pin, rising and without derates; the earliest are the
 cost-table SRAMs).
 
@@ -254,7 +287,7 @@ output pin into a mode-decision register, and at most 490 ps each way on
 the north pins, in ``func``. The slack is what is left inside the block
 beyond its budget.
 
-.. list-table:: Port slack in ``func`` (ps), run 23 (commit 81bd9c0)
+.. list-table:: Port slack in ``func`` (ps), run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -265,76 +298,76 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 350 in
-     - 245.4
-     - 37.4
-     - 9.2
+     - 245.5
+     - 36.5
+     - 7.9
    * - ``pal_*`` inputs
      - 350 in
-     - 211.3
-     - 36.9
-     - 9.9
+     - 211.4
+     - 36.0
+     - 8.5
    * - ``bv_*`` inputs
      - 350 in
      - 240.1
-     - 36.4
-     - 8.7
+     - 35.6
+     - 7.4
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 350 in
-     - 159.8
-     - 53.3
-     - 21.0
+     - 159.9
+     - 52.4
+     - 19.7
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 400 out
-     - 337.1
-     - 81.7
-     - 40.1
+     - 337.0
+     - 82.5
+     - 41.4
    * - ``res_map_*`` outputs
      - 400 out
-     - 344.4
-     - 65.7
-     - 31.6
+     - 344.3
+     - 66.5
+     - 32.9
    * - ``res_color_*`` outputs
      - 400 out
-     - 312.6
-     - 84.8
-     - 44.7
+     - 312.5
+     - 85.7
+     - 46.0
    * - ``res_bv_*`` outputs
      - 400 out
      - 331.4
-     - 66.1
-     - 30.9
+     - 67.0
+     - 32.2
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 490 in
-     - 73.0
-     - 37.3
-     - 9.8
+     - 73.7
+     - 36.2
+     - 8.4
    * - ``reg_ack``, ``reg_rdata``
      - 490 out
-     - 98.1
-     - 85.6
-     - 46.5
+     - 97.8
+     - 86.4
+     - 47.8
    * - ``rst_n``
      - 490 in
-     - 106.9
-     - 85.5
-     - 37.4
+     - 107.0
+     - 84.7
+     - 36.1
    * - ``scan_in``
      - 490 in
-     - 104.7
+     - 100.1
      - 14.9
-     - 16.2
+     - 15.1
    * - ``scan_out``
      - 490 out
-     - 151.7
-     - 105.5
-     - 51.9
+     - 151.6
+     - 105.9
+     - 53.0
    * - ``scan_en``
      - held at 0
      - not timed
      - not timed
      - not timed
 
-.. list-table:: Port slack in ``shift`` (ps), run 23 (commit 81bd9c0)
+.. list-table:: Port slack in ``shift`` (ps), run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -345,84 +378,87 @@ beyond its budget.
      - hold, FF
    * - ``map_valid``, ``map_tag``, ``map_index``
      - 3,000 in
-     - 6,706.4
-     - 37.4
-     - 9.2
+     - 6,706.5
+     - 36.5
+     - 7.9
    * - ``pal_*`` inputs
      - 3,000 in
-     - 6,672.3
-     - 36.9
-     - 9.9
+     - 6,672.4
+     - 36.0
+     - 8.5
    * - ``bv_*`` inputs
      - 3,000 in
      - 6,701.1
-     - 36.4
-     - 8.7
+     - 35.6
+     - 7.4
    * - ``res_map_ready``, ``res_color_ready``, ``res_bv_ready``
      - 3,000 in
-     - 6,620.8
-     - 53.3
-     - 21.0
+     - 6,620.9
+     - 52.4
+     - 19.7
    * - ``map_ready``, ``pal_ready``, ``bv_ready``
      - 3,000 out
-     - 6,837.0
-     - 89.6
-     - 44.4
+     - 6,836.9
+     - 90.4
+     - 45.7
    * - ``res_map_*`` outputs
      - 3,000 out
-     - 6,843.2
-     - 73.3
-     - 35.8
+     - 6,843.1
+     - 74.1
+     - 37.1
    * - ``res_color_*`` outputs
      - 3,000 out
-     - 6,811.0
-     - 92.4
-     - 48.8
+     - 6,810.9
+     - 93.3
+     - 50.1
    * - ``res_bv_*`` outputs
      - 3,000 out
      - 6,829.9
-     - 73.8
-     - 35.1
+     - 74.6
+     - 36.4
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 3,000 in
-     - 6,674.0
-     - 37.3
-     - 9.8
+     - 6,674.7
+     - 36.2
+     - 8.4
    * - ``reg_ack``, ``reg_rdata``
      - 3,000 out
-     - 6,699.1
-     - 85.6
-     - 46.5
+     - 6,698.8
+     - 86.4
+     - 47.8
    * - ``rst_n``
      - 3,000 in
-     - 6,707.9
-     - 85.5
-     - 37.4
+     - 6,708.0
+     - 84.7
+     - 36.1
    * - ``scan_en``
      - 3,000 in
-     - 4,485.2
-     - 87.4
-     - 38.1
+     - 4,485.3
+     - 86.5
+     - 36.8
    * - ``scan_in``
      - 3,000 in
-     - 6,705.7
+     - 6,701.1
      - 14.9
-     - 16.2
+     - 15.1
    * - ``scan_out``
      - 3,000 out
-     - 6,752.7
-     - 105.5
-     - 51.9
+     - 6,752.6
+     - 105.9
+     - 53.0
 
-The slacks were read with OpenSTA from the routed database of run 23, its
+The slacks were read with OpenSTA from the routed database of run 25, its
 final parasitics and the committed constraints of each mode, one corner a
 session (flow/report_integration.tcl). The same sessions give the worst
-slacks of the whole block (setup +10.6 ps at SS, on the register port's
+slacks of the whole block (setup +10.5 ps at SS, on the register port's
 read data; hold +14.9 ps at SS and +5.5 ps at FF, on an index SRAM's write
-data), as does the sign-off report of run 23. The thinnest hold margins at
-the ports are at FF: 8.7 ps on ``bv_vector[23]``, 9.2 ps on the map inputs,
-9.8 ps on the register port's inputs and 9.9 ps on the palette inputs,
-and the west inputs keep 8.7 to 21.0 ps. A chip register that drives the
+data), as does the sign-off report of run 25. The thinnest hold margins at
+the ports are at FF: 7.4 ps on ``bv_vector[23]``, 7.9 ps on the map inputs,
+8.4 ps on the register port's inputs and 8.5 ps on the palette inputs,
+and the west inputs keep 7.4 to 19.7 ps. Change 1 took 1.3 ps from each
+of them, because the register that the budgets count from, the one
+nearest the mean clock arrival, is now another one, clocked that much
+earlier on early paths at FF. A chip register that drives the
 block must not be clocked earlier than the block's register mean by more
 than these.
 
@@ -436,7 +472,7 @@ there.
 Power
 =====
 
-.. list-table:: Supply pins, run 23 (commit 81bd9c0)
+.. list-table:: Supply pins, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 10 10 12 10 34 24
 
@@ -467,7 +503,7 @@ supply pins. The chip connects to the M9 straps along their length, from
 the Pad layer or with its own M9 straps laid over them at the same x. It
 runs no M8 and no other M9 over the block.
 
-.. list-table:: Power at TT (0.7 V) on the workload, run 23 (commit 81bd9c0)
+.. list-table:: Power at TT (0.7 V) on the workload, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 60 40
 
@@ -495,7 +531,7 @@ leaves glitch power out. The power is an estimate, because the SRAM views
 are typical only and the SRAMs carry the specification's full-rate allowance
 (section Power grid) on top of the power of their views.
 
-.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 23 (commit 81bd9c0)
+.. list-table:: Static IR drop with ideal supplies at the M9 straps, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 10 22 38 30
 
@@ -529,7 +565,7 @@ constraints hold it at 0 there and never time it at speed. Because
 ``scan_en`` is timed only against the 10 ns shift clock, a capture
 launched from the last shift edge at speed is not supported.
 
-.. list-table:: Scan chains, run 23 (commit 81bd9c0)
+.. list-table:: Scan chains, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 15 20 20 20 25
 
@@ -546,18 +582,18 @@ launched from the last shift edge at speed is not supported.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,622
+     - 1,624
      - no
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,623
-     - yes
+     - 1,624
+     - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,622
-     - no
+     - 1,625
+     - yes
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
@@ -580,11 +616,13 @@ launched from the last shift edge at speed is not supported.
      - yes
 
 The kit's scan flip-flop has only an inverting output, so a chain of odd
-length returns its data inverted. The 12,979 flip-flops are stitched
+length returns its data inverted. The 12,979 flip-flops of release 1.2 are stitched
 after the clock tree is built, in eight bands from west to east, each
 taken as a walk of the clock tree so that consecutive flip-flops share a
-clock leaf wherever they can. The scan shift simulation of the final
-netlist of run 23 flushed a random pattern of 4,096 bits through all
+clock leaf wherever they can. Change 1 added six flip-flops, each after a
+chain flip-flop on its own clock leaf, so chains 1, 2 and 3 grew by two,
+one and three, and chain 2 no longer inverts while chain 3 now does. The scan shift simulation of the final
+netlist of run 25 flushed a random pattern of 4,096 bits through all
 chains and passed.
 
 The functional Liberty views hold ``scan_en`` at 0 and do not time the
@@ -597,15 +635,17 @@ slack of each is in the tables of Port timing.
 Hand-off views
 ==============
 
-``make views`` writes the views from the database that sign-off judged
-and the flow's final parasitics, and then reads them back with the view
-check. Each mode and corner has a pair of Liberty views: the late view
+``make change1-views`` writes the views of release 1.3 to
+build/change1/rate_est/views, by the same recipes with which ``make
+views`` writes those of release 1.2 to build/rate_est/views: from the
+database that sign-off judged and its final parasitics, after which the
+view check reads them back. Each mode and corner has a pair of Liberty views: the late view
 for setup and late paths, and the early view for hold and early paths.
 A timer reads the pair together, the late view for max and the early view
 for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and
 ``read_liberty -min rate_est_slow_early.lib``).
 
-.. list-table:: Hand-off views, run 23 (commit 81bd9c0)
+.. list-table:: Hand-off views, run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 24 18 38 20
 
@@ -682,11 +722,11 @@ The constraint views are plain SDC and need no other file. The block's
 budgets count from a register near the mean clock arrival, which sign-off
 picks at each corner (section Clock and reset). In the views, that register's late
 and early clock arrival under the constraints is folded into each delay,
-so the budgets count from the ``clk`` pin: 348.467 ps late and 301.355 ps
-early at SS, and 204.998 ps and 179.961 ps at FF, with the constraints'
+so the budgets count from the ``clk`` pin: 348.396 ps late and 300.519 ps
+early at SS, and 205.761 ps and 178.661 ps at FF, with the constraints'
 driver on ``clk`` and their 5% derates. A ``-max`` input delay of 350 ps
-thus reads 698.467 ps at SS, and a ``-max`` output delay of 400 ps reads
-51.533 ps. The views set ``clk`` propagated, and their numbers hold only
+thus reads 698.396 ps at SS, and a ``-max`` output delay of 400 ps reads
+51.604 ps. The views set ``clk`` propagated, and their numbers hold only
 with the block's own clock tree and the constraints' derates. Timed flat
 with the netlist and SPEF, the block gives the same port slacks under a
 view as under its constraints within 0.001 ps, against the check's bound
@@ -703,7 +743,7 @@ both without the constraints' derates, because write_timing_model writes
 nominal arcs. The figures are the block's slack less the model's, so a
 negative figure means that the model is optimistic.
 
-.. list-table:: Models against the block without derates (ps), run 23 (commit 81bd9c0)
+.. list-table:: Models against the block without derates (ps), run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 28 24 20 28
 
@@ -757,7 +797,7 @@ the block with the constraints' derates. The model's optimism against it,
 on the model's nominal arcs, is the margin that the chip must add to each
 check.
 
-.. list-table:: Margin to add to the models, with the block's derates (ps), run 23 (commit 81bd9c0)
+.. list-table:: Margin to add to the models, with the block's derates (ps), run 25 (commit bdb20b0)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -783,7 +823,9 @@ check.
      - 14.6 (``reg_rdata[8]``)
 
 The largest margin of each port group, over every check, is given below
-with the port and check where it is reached. The output setup margins in
+with the port and check where it is reached. It was derived for release
+1.2 and not again for release 1.3, whose largest margin of each view
+moved by at most 0.06 ps. The output setup margins in
 it are the 5% late derate of the constraints, which the chip's own derate
 on the clock-to-output arcs also covers.
 
@@ -850,7 +892,7 @@ What was not checked
   current density in the chip's grid, were not.
 - Timing of the block flat inside the chip was not run.
 - The sign-off DRC deck ran on 74 of the die's 368 windows, as it samples
-  them, and its 41,754 markers in 16 rules that stock blocks break too
+  them, and its 41,777 markers in 16 rules that stock blocks break too
   were not judged (V4.M5.AUX.2, V7.M8.AUX.2 and V6.M7.AUX.2 hold 25,619 of
   them; M1.S.2 4,382; LIG.S.4-5 4,157). LVS traced the metal to the cells' pins without extracting
   devices, since the kit has no LVS deck, and the kit has no antenna

@@ -181,6 +181,26 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 11,358
+   * - 24 change 1, force gate placement (A, B, C)
+     - e5cc8df (C)
+     - 3
+     - change on the routed database, incremental route
+     - +6.2, +5.2, +10.5 (change's extraction)
+     - 0
+     - +5.5
+     - 0
+     - 0 router violations
+     - n/a
+   * - 25 change 1 sign-off (recording)
+     - bdb20b0
+     - 3
+     - GDS, views, sign-off run of rate_est_eco1 (recording)
+     - +10.5 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,374
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

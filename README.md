@@ -1,14 +1,46 @@
 # Donousa-RateEst
 
-Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 68,031 logic cells and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
+Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of one encode pipe in a screen-content AV1 encoder. The mode-decision partition on its west edge sends candidate index maps, palettes and block vectors. The estimator returns the cost of each candidate in 1/16 bit, and the largest cost (2^24 - 1) for a candidate slot that carries palette size code 7, which marks it unused. The block is implemented flat in ASAP7 at 1.125 GHz (889 ps). It has `CANDIDATES` = 3 maps per pass, 68,031 logic cells from synthesis and 126 more from functional change 1, and 19 SRAM macros: 16 index macros in two bank rows and 3 cost-table macros on the east edge.
 
 ![routed block](runs/rate_est_routed.png)
 
-The picture is of the routed block of release 1.2 (run 23, commit 81bd9c0).
+The picture is of the routed block of release 1.3 (run 25, commit bdb20b0, whose database the release run built again).
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with functional change 1 (the specification's ECO 1 section): field k of `res_map_cost` is 2^24 - 1 when map k has size code 7, and `res_color_cost` is 2^24 - 1 when `pal_size` is 7. Nothing else changes at the boundary. The change was made as an ECO on release 1.2's routed database. The frozen RTL and flow still rebuild release 1.2's database in build/rate_est, the RTL and model change is a patch (eco/eco1.patch) that make applies to a copy in build/change1/patched, and eco/change1.tcl makes the netlist change on the routed database, in build/change1/rate_est. Release 1.3 is commit @@REL13@@. @@REL13RUN@@
+
+| target (the specification's) | limit | release 1.3 |
+|---|---|---|
+| clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +10.5 ps in func, +4.49 ns in shift, met at every corner |
+| hold at FF and SS | 8 ps uncertainty | +14.9 ps at SS, +5.5 ps at FF, in both modes |
+| sustained throughput, 64x64 block of all maps | 575 cycles (568 planned) | 568 cycles |
+| bank access, walker issue to lane register | at most 5 cycles, equal for every bank | 5 edges for every bank and half, on the RTL and on the changed netlist |
+| logic cells (buffers and ties aside) | about 50,000 | 68,031 from synthesis and 126 from the change; the patched RTL synthesizes to 68,065 |
+| SRAM macros | 16 + C | 19 |
+| outline | 1.5 times as tall as wide, west edge long, frozen | 150.174 x 225.261 um die, 33,828 um2, kept by the change |
+| west pins on M4 and M6 in the frozen order | 883 pins at C = 3 | kept by the change; the abstract's 983 pins equal release 1.2's pin by pin |
+| signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7; M8 and M9 kept by the change |
+| scan | 8 chains, 100 MHz shift | 8 chains of 1,622 to 1,625 flops, 4,096 bits shifted through the changed netlist |
+| clock tree | port registers within 44.4 ps of the mean arrival | 19.0 ps at most (SS), 14.1 ps (FF); skew 47.8 ps at the registers (SS) |
+| static IR drop | 3% per rail | 1.90% on VDD, 1.21% on VSS, at 104.8 mW (TT, workload) |
+| RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | met on the patched RTL (sign-off `coverage` and `mutants`) |
+
+The targets of the change stand as `[[goal]]` entries in signoff/rate_est_eco1.toml, which the sign-off judges, beside the same locked limits as rate_est.
+
+| target of the change | bound | release 1.3 |
+|---|---|---|
+| `cells_added` (logic, buffers, hold repair and returning fillers) | at most 300 | 126 (no buffer, hold repair or filler was needed) |
+| `cells_moved` | 0 | 0 |
+| `cells_removed` | only the fillers under the new cells | 0 as counted (the command leaves physical-only cells out); 521 fillers removed, each under a new cell |
+| `nets_rerouted` | at most 1,500 | 270 |
+| sign-off | SIGNOFF PASS at rate_est_eco1 and rate_est, setup and hold met in both modes at SS and FF, `bench_block_cycles` 568 | @@REL13VERDICT@@ |
+
+Against release 1.2, the change moved setup from +10.56 to +10.49 ps (the same register-port path), hold from +5.46 to +5.47 ps, power from 104.76 to 104.77 mW, IR drop on VSS from 1.208% to 1.213%, wire length from 452,241 to 453,699 um and the stock DRC markers that the command leaves unjudged from 41,754 to 41,777 (runs/25_change1_signoff.rst gives them by rule).
 
 ## Release 1.2
 
-Release 1.2 is commit 81bd9c0. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule. The sign-off command's release bars (`--release`, run afterwards on the same build with a folder of its own) also gave SIGNOFF PASS; there the extra bench does not count, and 29 of 30 mutants are caught, the survivor being the walk clock gate's enable mutant that only the extra bench catches (below).
+Release 1.2 is commit 81bd9c0. Its database is what `make signoff` still builds in build/rate_est at every later commit, and checking out 81bd9c0 and running `make signoff` in an empty build folder rebuilds the release as it was. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule. The sign-off command's release bars (`--release`, run afterwards on the same build with a folder of its own) also gave SIGNOFF PASS; there the extra bench does not count, and 29 of 30 mutants are caught, the survivor being the walk clock gate's enable mutant that only the extra bench catches (below).
 
 Release 1.2 is the power and area recovery of release 1.1 at the same function, ports, pin order, `CANDIDATES` and outline: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, the SRAMs of one clock tap hang on a buffer of their own, and the ECO stage repairs setup by sizing and hold on the route's extraction before it routes the block again. The hand-off SDC views are plain SDC and the view check reads them in a session with no sign-off files. The RTL is frozen at 45d27d1 (the specification's RTL freeze section). The figures below come from run 23.
 
@@ -46,16 +78,21 @@ Release 1.1 is commit cca15c9 (runs/17_release_1_1.rst), signed off with `SIGNOF
 
 ## Status
 
-Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst, restated from the release 1.2 run), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. The RTL freeze was reopened for release 1.2 and declared again at commit 45d27d1 (the specification's RTL freeze section); the floorplan sets the outline and the floorplan check and the limits hold it.
+Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst, restated from the changed block of release 1.3), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. The RTL freeze was reopened for release 1.2 and declared again at commit 45d27d1 (the specification's RTL freeze section); the floorplan sets the outline and the floorplan check and the limits hold it. Functional change 1 (release 1.3) is an ECO on release 1.2's routed database: its plan was reviewed (design review record, findings C1 to C6), its directed test (the bench run `unused`) fails on the release 1.2 RTL and passes on the patched copy, and CI applies the patch and runs the patched model's tests and the change's bench on every landing.
 
 Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.4 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.29 ps (`scan_out[0]`, at FF); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
 
 Known weaknesses and what was not done:
-- Setup margin is +10.6 ps, on the register port's read data (`u_regs.vc_rd_index[0]` to `u_regs.reg_rdata[25]`). Every `reg_rdata` path runs through one 66-load read select net, which was not restructured, and the ECO stage's full reroute took about 10 ps from these paths in run 22.
+- Change 1 took 1.3 ps of hold at FF from every input, because the register that the port budgets count from, the one nearest the mean clock arrival, changed with the six new registers. The west inputs now keep 7.4 to 19.7 ps at FF (release 1.2: 8.7 to 21.0), and the integration notes give it as the limit on early chip clocks.
+- The six new registers joined scan chains 1, 2 and 3 without regard to chain parity, so chain 2 no longer inverts and chain 3 now does. A test program written for release 1.2 must take the new lengths (doc/integration.rst, Scan).
+- The change's force gates on the map sums are OR2 and AND2 cells of drive strength 4 placed beside the sums' drivers, chosen after two placements that left +6.2 and +5.2 ps of setup on the carry chain's end (runs/24_change1_placement.rst). Their path now has +13.5 ps, and the block's worst path is still release 1.2's register-port path.
+- The patched copy's testbench reads its cases from build/change1/patched, a path written into the patch, since the locked testbench reads tests/cases from the project's root.
+- The integration notes' table of the largest model margin of each port group was derived for release 1.2 and not again for release 1.3.
+- Setup margin is +10.5 ps, on the register port's read data (`u_regs.vc_rd_index[0]` to `u_regs.reg_rdata[25]`). Every `reg_rdata` path runs through one 66-load read select net, which was not restructured, and the ECO stage's full reroute took about 10 ps from these paths in run 22.
 - Hold is +5.5 ps at FF, on an index SRAM's write data. The index SRAMs are clocked about 50 ps after the registers that launch into them, and 818 of the 1,649 hold buffers sit on SRAM inputs.
 - The ECO stage's setup repair only sizes cells, since OpenROAD's buffering moves stopped (RSZ-0074) or crashed on global routes taken from the routed wires (run 22). Its second pass, for misses that the first pass's route leaves, has not run on a database.
 - SRAM power, timing and IR drop are estimates, since the SRAM views are typical only. The IR drop assumes ideal supplies on the M9 pin shapes.
-- The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them, and the tool does not judge its 41,754 markers in 16 rules that stock blocks break too (runs/23_release_1_2.rst lists them).
+- The sign-off DRC deck ran on 74 of the die's 368 windows, as the tool samples them, and the tool does not judge its 41,777 markers in 16 rules that stock blocks break too (41,754 in release 1.2; runs/25_change1_signoff.rst lists them by rule).
 - Up to run 22 the view check gave an output load below a view's table an infinite bound, so it passed `scan_out[0]` (5 fF against a table from 5.76 fF) without judging it. From commit 81bd9c0 such a load gets a bound derived from the table's curvature, and a port without tables fails.
 - Logic cells are about 1.4 times the planned 50,000 at the smallest legal `CANDIDATES`; the first synthesis record and the breakdown record give the causes.
 - The walk clock gate check binds a probe inside the design, so it runs in an extra bench (runs `mixed` and `reset`). It alone catches the mutant of `u_counter.busy` stuck at 1 in the gate's enable.
@@ -67,12 +104,13 @@ Known weaknesses and what was not done:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement (with `CI_PLACEMENT=1`, without the timing-driven global placement), `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement (with `CI_PLACEMENT=1`, without the timing-driven global placement), `signoff run --early` on the placed database, the floorplan check, and for change 1 the patched copy, its model tests and `signoff run signoff/rate_est_eco1.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement; a stage runs again only when the content of its inputs changed |
 | `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views and their check, the whole sign-off run, bank access on the RTL and the final netlist, the reset and scan shift simulations, the floorplan and pin-order check and the count of hold buffers in the final database against 2,400 (`flow/report_hold_buffers.tcl`); `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `make views` | the hand-off views of the routed block in build/rate_est/views (a late and an early Liberty view for `func` and `shift` at SS and FF, each written in a session of its own, the early ones from run-time copies of the kit's libraries at the low end of their pin capacitance ranges; abstract LEF, netlist, SPEF and GDS, and for each Liberty view an SDC of its name in plain SDC, with the port budgets counted from `clk`), then the view check `flow/check_views.tcl`, whose report is build/rate_est/views_check/report.txt; the specification's Hand-off views section lists each file |
 | `python3 flow/report_netlist.py NETLIST`, `yosys -c flow/report_enables.tcl`, `openroad flow/report_clock_gates.tcl` | cells of a netlist by class with inverters and buffers by driver and load, registers that hold under an enable by unit and enable, and the enable setup and hold of every clock gate (`GATE_MODE` = `func` or `shift`) |
 | `openroad flow/report_integration.tcl` (`INT_MODE`, `INT_CORNER`, `INT_DRIVER`), `klayout -zz -r flow/report_edges.py -rd def=DEF`, `python3 flow/report_view_differences.py build/rate_est/views_check` | the integration notes' figures: clock arrival at the registers, the port registers and each SRAM with and without the constraints' input driver, and the worst slack of each port group, one mode and corner a session; the nearest signal wires, pins and cells to each edge of the die; the view check's differences between the Liberty views and the block, port by port |
+| `make change1`, `make change1-views`, `make change1-signoff` | functional change 1 on release 1.2's routed database: the patched copy in build/change1/patched with its cases generated again (`make change1-copy`) and its synthesis by the flow's script (`make change1-synth`), the edit list drawn from release 1.2's netlist (`eco/change1_plan.py`), the change on the database (`eco/change1.tcl`) into build/change1/rate_est, its hand-off views by the flow's own recipes with the view check, the comparison of the abstract's pins with release 1.2's (`eco/compare_pins.py`), `signoff run signoff/rate_est_eco1.toml` and the own scripts on the changed block; `make signoff` runs all of it after release 1.2's sign-off |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `bash sim/run_bank_latency.sh [NETLIST]`, `bash sim/run_reset_x.sh` | bank access simulation on the RTL or on a netlist such as build/rate_est/6_final.v, and four-state reset simulation |
 
@@ -93,6 +131,7 @@ The project needs the `signoff` command, which is its sign-off. The block is sig
 | sim/ | own simulations (bank access on the RTL and on a netlist, four-state reset, scan shift) |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the pin-order file |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations (rate_est for release 1.2's database, rate_est_eco1 for the changed block) and the locked limits |
+| eco/ | functional change 1: the patch of the RTL, model and testbench, the directed test's case set, the edit list generator and the script that makes the change on the routed database |
 | doc/ | specification, interface, design review record, integration notes |
 | runs/ | run records and the layout picture |
