@@ -37,6 +37,33 @@ changed netlist against the patched copy's synthesis with ``scan_en`` at
 RTL and in ``gatesim`` on both netlists, ``unused`` among them, and the
 mutants and coverage bars were met on the patched RTL.
 
+Directed test
+-------------
+
+The copy's bench (its testbench and regenerated cases, 12 runs) was also
+run on the release 1.2 RTL, with ``signoff run --only design,bench`` on a
+scratch design description that named the unpatched sources. Three runs
+failed, each at the first size-7 result it checked, and the other nine,
+whose cases have no size code 7, passed::
+
+   fail run/test=unused: BENCH FAIL unused: res_color mismatch for palette line 3: got id 03 cand 6
+     cost 1040, expected id 03 cand 6 cost 16777215 (edge 1331)
+   fail run/test=color: BENCH FAIL color: res_color mismatch for palette line 81: got id 51 cand 0
+     cost 1280, expected id 51 cand 0 cost 16777215 (edge 1310)
+   fail run/test=random: BENCH FAIL random: res_color mismatch for palette line 11: got id 0b cand 7
+     cost 832, expected id 0b cand 7 cost 16777215 (edge 1235)
+
+The ``unused`` run stops at its first palette result. A copy of its case
+without palettes, run on the release 1.2 RTL, failed at the first block::
+
+   BENCH FAIL unused: res_map mismatch for block 0 (4x4, plane 1, bsize 5, mode 0, sizes 0bf): got id 00
+     costs 2357 2278 1800, expected id 00 costs 16777215 16777215 1800 (edge 1408)
+
+The case generator checks on its own, from the rule and not from the
+model, that every expected field of a size-7 slot is 2^24 - 1 and no
+other is, and that each map position and each plane has such a slot. It
+was seen to fail on the unpatched model.
+
 Own scripts
 -----------
 
