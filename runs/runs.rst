@@ -201,6 +201,16 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 11,374
+   * - 26 release 1.3
+     - 38cf2a5
+     - 3
+     - GDS, sign-off runs of rate_est and rate_est_eco1 (release)
+     - +10.5 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,374
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

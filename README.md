@@ -8,7 +8,7 @@ The picture is of the routed block of release 1.3 (run 25, commit bdb20b0, whose
 
 ## Release 1.3
 
-Release 1.3 is release 1.2 with functional change 1 (the specification's ECO 1 section): field k of `res_map_cost` is 2^24 - 1 when map k has size code 7, and `res_color_cost` is 2^24 - 1 when `pal_size` is 7. Nothing else changes at the boundary. The change was made as an ECO on release 1.2's routed database. The frozen RTL and flow still rebuild release 1.2's database in build/rate_est, the RTL and model change is a patch (eco/eco1.patch) that make applies to a copy in build/change1/patched, and eco/change1.tcl makes the netlist change on the routed database, in build/change1/rate_est. Release 1.3 is commit @@REL13@@. @@REL13RUN@@
+Release 1.3 is release 1.2 with functional change 1 (the specification's ECO 1 section): field k of `res_map_cost` is 2^24 - 1 when map k has size code 7, and `res_color_cost` is 2^24 - 1 when `pal_size` is 7. Nothing else changes at the boundary. The change was made as an ECO on release 1.2's routed database. The frozen RTL and flow still rebuild release 1.2's database in build/rate_est, the RTL and model change is a patch (eco/eco1.patch) that make applies to a copy in build/change1/patched, and eco/change1.tcl makes the netlist change on the routed database, in build/change1/rate_est. Release 1.3 is commit 38cf2a5. Its release run (runs/26_release_1_3.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, rc 0. It gave `SIGNOFF PASS rate_est: 30 passed` and `SIGNOFF PASS rate_est_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with `record` passing at both, and every own script passed on both blocks. Its databases are identical by SHA-256 to those of runs 23 and 25.
 
 | target (the specification's) | limit | release 1.3 |
 |---|---|---|
@@ -34,7 +34,7 @@ The targets of the change stand as `[[goal]]` entries in signoff/rate_est_eco1.t
 | `cells_moved` | 0 | 0 |
 | `cells_removed` | only the fillers under the new cells | 0 as counted (the command leaves physical-only cells out); 521 fillers removed, each under a new cell |
 | `nets_rerouted` | at most 1,500 | 270 |
-| sign-off | SIGNOFF PASS at rate_est_eco1 and rate_est, setup and hold met in both modes at SS and FF, `bench_block_cycles` 568 | @@REL13VERDICT@@ |
+| sign-off | SIGNOFF PASS at rate_est_eco1 and rate_est, setup and hold met in both modes at SS and FF, `bench_block_cycles` 568 | SIGNOFF PASS at both in the release run; setup +10.5 ps, hold +5.5 ps, 568 cycles |
 
 Against release 1.2, the change moved setup from +10.56 to +10.49 ps (the same register-port path), hold from +5.46 to +5.47 ps, power from 104.76 to 104.77 mW, IR drop on VSS from 1.208% to 1.213%, wire length from 452,241 to 453,699 um and the stock DRC markers that the command leaves unjudged from 41,754 to 41,777 (runs/25_change1_signoff.rst gives them by rule).
 
