@@ -770,6 +770,111 @@ Each region's cell area is taken from synthesis. Every region is kept
 under 65% density with scan, clock tree and hold buffers included, by
 moving region edges before the outline is frozen.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells so that a later logic change can
+be made in the metal layers alone. Each group holds the twelve cells
+below. They are LVT cells, the flavor that synthesis maps the logic to,
+at the drives the mapped logic uses most. The flow keeps SLVT for timing
+repair, so a spare that has to be faster is swapped for its SLVT twin of
+the same footprint. The buffer has drive 4 to carry a changed signal
+across a unit or to a fan-out of a dozen pins. The flip-flop is the scan
+flop that every register of the block becomes, so it has the same clock
+pin load and timing as its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - name
+     - cell
+     - count
+     - inputs tied to
+   * - ``inv_0``, ``inv_1``
+     - INVx2_ASAP7_75t_L
+     - 2
+     - low
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - high
+   * - ``nor2_0``
+     - NOR2x1_ASAP7_75t_L
+     - 1
+     - low
+   * - ``aoi22_0``
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - high
+   * - ``oai22_0``
+     - OAI22x1_ASAP7_75t_L
+     - 1
+     - low
+   * - ``xor2_0``
+     - XOR2x1_ASAP7_75t_L
+     - 1
+     - low
+   * - ``buf_0``
+     - BUFx4_ASAP7_75t_L
+     - 1
+     - low
+   * - ``dff_0``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - D, SI and SE low, CLK on the clock tree
+   * - ``tiehi_0``, ``tielo_0``
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 2
+     - the group's own constants
+
+An instance is named ``spare_g<group>_<name>`` (``spare_g12_nand2_0``) and
+its tie nets ``spare_g<group>_high`` and ``spare_g<group>_low``, so an ECO
+script finds a group by query. The high tie drives 8 inputs and the low tie
+14. A tie cell may drive at most 16 inputs, all inside its group. Outputs
+stay unconnected.
+
+Placement. Groups are placed after global placement, so that they follow
+the logic where the placer put it. A greedy cover picks group sites from
+a 2 um grid of the standard-cell area, each time the site that reaches
+the most logic cells not yet reached, until every placed logic cell has
+every cell of some group within 25 um. A cell of a result unit counts as
+reached only within 16 um, so groups are denser in the index cost, color
+cost and vector cost units and their result queues, where a later change
+is most likely. A result unit's area is taken from its registers, which
+keep their unit's name in the netlist. The cover starts again with a
+smaller radius for result units until it has at least 64 groups. A group
+is 1.35 um square, five rows of cells packed on free sites at its corner,
+and is placed and fixed ahead of legalization, which places the other
+cells around it.
+
+Keep-outs. No group site is in the port strip (x below the bank rows'
+west edge), so the port registers and the pins' entry stay as they are,
+and none is within 0.8 um of a macro, which covers the 0.5 um halo. Port
+strip cells beside the bank rows are reached by groups at the west edge
+of bank 0's channels.
+
+Protection. Every spare cell is fixed. The logic cells and tie cells
+are dont_touch from their creation. The flip-flop's clock pin is
+connected to ``clk`` before the clock tree, so the tree builder puts it on
+the leaf of its ungated neighbours and balances it with them. It is
+made dont_touch right after the tree is built, because a dont_touch
+flip-flop stops the tree builder. Its tie nets are dont_touch too.
+Timing repair, hold repair, scan stitching and the post-route repair stage
+therefore neither use, size nor move a spare. The scan stitcher, the
+clock tree reports and the hold buffer and register counts skip every
+instance whose name starts with ``spare_``, and the spare flip-flops are
+counted apart from the scan flops.
+
+Check. The spare check reads the placed and the routed database. It fails
+unless every group is complete and named as above, every placed logic
+cell has a complete group within 25 um, every spare input is on its
+group's tie net within the fan-out limit, every spare output is
+unconnected, every spare cell is fixed and dont_touch (a flip-flop from the
+clock tree on), and (on the routed
+database) every spare flip-flop is clocked from a clock buffer of the
+ungated tree and is on no scan chain.
+
 Power grid
 ==========
 
