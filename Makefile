@@ -94,64 +94,6 @@ signoff: final
 	bash sim/run_scan_shift.sh || failed=1; \
 	HOLD_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
-	$(MAKE) --no-print-directory change1-signoff || failed=1; \
-	exit $$failed
-
-# functional change 1 on release 1.2's routed database, in a build folder of its own. The frozen RTL and
-# flow stay as they are; the patch in eco/ is applied to a copy of the RTL, model and testbench, whose
-# cases are generated again from the patched model
-CHANGE1 := build/change1
-CHANGE1_COPY := $(CHANGE1)/patched
-CHANGE1_SOURCES := $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*) $(wildcard tests/cases/*) design.json
-
-change1-copy change1-synth change1-plan change1: private STAGE_DIR := $(CHANGE1)
-
-.PHONY: change1-copy change1-synth
-
-change1-copy:
-	$(call stage,1_copy,$(CHANGE1_SOURCES) eco/eco1.patch eco/copy_design.py eco/unused_slots_cases.py,$(CHANGE1)/design.json,\
-	  rm -rf $(CHANGE1_COPY) && mkdir -p $(CHANGE1_COPY) && cp -r rtl model tb tests design.json $(CHANGE1_COPY)/ \
-	  && patch -d $(CHANGE1_COPY) -p1 -s --no-backup-if-mismatch < eco/eco1.patch \
-	  && python3 $(CHANGE1_COPY)/model/gen_cases.py && python3 eco/unused_slots_cases.py $(CHANGE1_COPY) \
-	  && python3 eco/copy_design.py $(CHANGE1_COPY) $(CHANGE1)/design.json)
-
-# the patched copy through the flow's own synthesis, for the equivalence of the changed netlist
-change1-synth: change1-copy
-	$(call stage,2_synth,$(CHANGE1_COPY)/design.json $(CHANGE1_COPY)/rtl/*.sv flow/synth.tcl,$(CHANGE1_COPY)/build/rate_est/1_synth.v,\
-	  (cd $(CHANGE1_COPY) && TMPDIR=/tmp yosys -c $(CURDIR)/flow/synth.tcl))
-
-.PHONY: change1-plan change1 change1-views change1-signoff
-
-# the edits and the scan chains of the changed block, drawn from release 1.2's netlist, layout and chains
-change1-plan: final change1-synth
-	$(call stage,3_plan,$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/5_scan_chains.rpt eco/change1_plan.py,$(CHANGE1)/plan.tcl,\
-	  mkdir -p $(CHANGE1)/rate_est && python3 eco/change1_plan.py $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/5_scan_chains.rpt \
-	  $(CHANGE1)/plan.tcl $(CHANGE1)/rate_est/5_scan_chains.rpt)
-
-# the change on release 1.2's routed database: new cells on filler sites, the touched nets routed again
-change1: change1-plan
-	$(call stage,4_change,$(BUILD)/6_final.odb $(CHANGE1)/plan.tcl eco/change1.tcl flow/corners.tcl flow/stream_gds.py constraints/func.sdc,$(CHANGE1)/rate_est/6_final.gds,\
-	  $(OPENROAD) eco/change1.tcl)
-
-# hand-off views of the changed block, made by the flow's own recipes in a root whose build/rate_est is the change's folder
-change1-views: change1
-	@mkdir -p $(CHANGE1)/root/build
-	@ln -sfn ../../rate_est $(CHANGE1)/root/build/rate_est
-	@for item in Makefile design.json flow constraints rtl; do ln -sfn $(CURDIR)/$$item $(CHANGE1)/root/$$item; done
-	@$(MAKE) --no-print-directory -C $(CHANGE1)/root handoff-views
-
-# sign-off of the changed block and the own scripts on it
-change1-signoff: change1
-	@failed=0; \
-	$(MAKE) --no-print-directory change1-views || failed=1; \
-	python3 eco/compare_pins.py $(BUILD)/views/rate_est.lef $(CHANGE1)/rate_est/views/rate_est.lef || failed=1; \
-	signoff run signoff/rate_est_eco1.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/bank_latency bash sim/run_bank_latency.sh $(CHANGE1)/rate_est/6_final.v || failed=1; \
-	RTL_ROOT=$(CURDIR)/$(CHANGE1_COPY) BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/reset_x bash sim/run_reset_x.sh || failed=1; \
-	SCAN_CHAINS=$(CHANGE1)/rate_est/5_scan_chains.rpt BUILD_DIR=$(CURDIR)/$(CHANGE1)/sim/scan_shift bash sim/run_scan_shift.sh $(CHANGE1)/rate_est/6_final.v || failed=1; \
-	HOLD_DB=$(CHANGE1)/rate_est/6_final.odb HOLD_SPEF=$(CHANGE1)/rate_est/6_final.spef HOLD_REPORT=$(CHANGE1)/rate_est/hold_buffers.rpt \
-	  $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
-	PLACED_DB=$(CHANGE1)/rate_est/6_final.odb ABSTRACT_LEF=$(CHANGE1)/rate_est/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
 	exit $$failed
 
 # continuous integration: model tests, the bench with coverage, mutants and planted faults,
@@ -163,12 +105,10 @@ ci:
 	$(MAKE) place CI_PLACEMENT=1
 	signoff run signoff/rate_est.toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
 	$(OPENROAD) flow/check_floorplan.tcl
-	$(MAKE) --no-print-directory change1-copy
-	python3 -m pytest -q -p no:cacheprovider $(CHANGE1_COPY)/model
-	signoff run signoff/rate_est_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/ci_change1
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_unused_cases.py

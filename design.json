@@ -52,7 +52,8 @@
       "+test=vector",
       "+test=worst",
       "+test=rows",
-      "+test=random"
+      "+test=random",
+      "+test=unused"
     ]
   },
   "spec": "doc/specification.rst",

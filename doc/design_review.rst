@@ -377,17 +377,20 @@ capture, the physical hookup, and the bank access latency.
 Functional change 1
 ===================
 
-The plan of the specification's ECO 1 section (the rule, the pipeline
-and the netlist change) was reviewed before the netlist was changed, by
-working cases through the specification, the RTL patch and release 1.2's
-netlist, with simulations of the patched RTL and of two of the planned
-netlist edits modelled in RTL. The RTL patch met the rule in every case
-worked through: an unused slot in each map position and in the color
-stream, a block whose every slot is unused, back-to-back blocks with
-different unused slots while the result queue is full, reset in
-mid-block, back-pressure on both result channels, and a color stall that
-holds a size-7 transfer in stages 3 to 5. The faults were in the netlist
-plan and the test set-up.
+Functional change 1 gives an unused candidate slot (palette size code 7)
+the largest cost. Release 1.3 made it as an ECO on release 1.2's routed
+database, and from release 1.4 it is part of the RTL (specification,
+section Unused candidate slots). The plan of release 1.3's change (the
+rule, the pipeline and the netlist change) was reviewed before the
+netlist was changed, by working cases through the specification, the RTL
+patch and release 1.2's netlist, with simulations of the patched RTL and
+of two of the planned netlist edits modelled in RTL. The RTL patch met
+the rule in every case worked through: an unused slot in each map
+position and in the color stream, a block whose every slot is unused,
+back-to-back blocks with different unused slots while the result queue is
+full, reset in mid-block, back-pressure on both result channels, and a
+color stall that holds a size-7 transfer in stages 3 to 5. The faults
+were in the netlist plan and the test set-up.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +412,7 @@ plan and the test set-up.
      - The flag enters through the input leg only. The net that carries
        ``spare_valid`` AND the spare register into both registers of a
        bit becomes (spare_valid ? spare : flag), so a held result stays.
-     - ``equiv`` and ``gatesim`` of rate_est_eco1
+     - ``equiv`` and ``gatesim`` of rate_est_eco1, run record 25
    * - C2
      - Bits 0 to 3 of every map field: the nets that carry the sum into
        the four queue entries also feed the accumulator's next state (the
@@ -419,14 +422,15 @@ plan and the test set-up.
      - high
      - A force gate takes over only the loads inside the queue entries'
        input logic. The accumulator keeps the unforced net.
-     - ``equiv`` of rate_est_eco1, ``gatesim`` of bench run ``unused``
+     - ``equiv`` of rate_est_eco1, ``gatesim`` of bench run ``unused``,
+       run record 25
    * - C3
      - Bit 15 of field 0 has no single net into all four entries. Entry 2
        takes the sum directly and the others through a buffer, so a gate
        on the buffered net leaves every fourth result unforced in bit 15.
      - medium
      - Both nets get a force gate, 73 gates for the 72 bits.
-     - ``equiv`` of rate_est_eco1
+     - ``equiv`` of rate_est_eco1, run record 25
    * - C4
      - The six new registers were planned as plain flip-flops outside the
        scan chains. The flags then cannot be set or observed by scan, so
@@ -439,7 +443,7 @@ plan and the test set-up.
        flops. The plan's remark that the chains keep 4,096 bits was also
        wrong: the chains hold 12,979 flops, and 4,096 is the number of
        bits that the shift simulation checks.
-     - scan shift simulation of the changed netlist
+     - scan shift simulation of the changed netlist, run record 25
    * - C5
      - The case set of the ``unused`` run was still empty, so that run
        stopped on a missing case file, and the regenerated back-pressure
@@ -460,4 +464,4 @@ plan and the test set-up.
        size code 7 give release 1.3's result, the folder is
        build/change1/patched, and the configuration has its [frozen]
        table.
-     - ``frozen`` of rate_est_eco1
+     - ``frozen`` of rate_est_eco1, run record 25

@@ -14,19 +14,21 @@ clock enter on the north edge, and the supplies are M9 straps over the
 block.
 
 Release 1.3 is release 1.2's block with functional change 1 made on its
-routed database (section Release 1.3 below, and the specification's ECO
-1 section). The figures below were measured on the changed block of run
-25 (commit bdb20b0), whose database, netlist and layout the release 1.3
-run (run 26, commit 38cf2a5) built again from a clean clone, and each
-table names its run in its title. They were read from the routed
-database, final parasitics, views and sign-off report with the project's
-report scripts (flow/report_integration.tcl, one mode and corner a
-session; flow/report_edges.py; flow/report_view_differences.py), and from
-the sign-off report itself. Releases 1.2 (run 23, commit 81bd9c0) and 1.1
-(run 17, commit cca15c9) are described by these notes as they stood at
-those commits. Figures that rest on the SRAM
-views are estimates, because those views are typical only (see Hand-off
-views).
+routed database (section Release 1.3 below, and the specification's
+section Unused candidate slots). From release 1.4 the change is part of
+the RTL and the block is built again from it. These notes have not yet
+been restated from a release 1.4 build. The figures below were measured
+on the changed block of run 25 (commit bdb20b0), whose database, netlist
+and layout the release 1.3 run (run 26, commit 38cf2a5) built again from
+a clean clone, and each table names its run in its title. They were read
+from the routed database, final parasitics, views and sign-off report
+with the project's report scripts (flow/report_integration.tcl, one mode
+and corner a session; flow/report_edges.py;
+flow/report_view_differences.py), and from the sign-off report itself.
+Releases 1.2 (run 23, commit 81bd9c0) and 1.1 (run 17, commit cca15c9)
+are described by these notes as they stood at those commits. Figures that
+rest on the SRAM views are estimates, because those views are typical
+only (see Hand-off views).
 
 Release 1.3
 ===========
@@ -635,11 +637,11 @@ slack of each is in the tables of Port timing.
 Hand-off views
 ==============
 
-``make change1-views`` writes the views of release 1.3 to
-build/change1/rate_est/views, by the same recipes with which ``make
-views`` writes those of release 1.2 to build/rate_est/views: from the
+``make views`` writes the views to build/rate_est/views from the
 database that sign-off judged and its final parasitics, after which the
-view check reads them back. Each mode and corner has a pair of Liberty views: the late view
+view check reads them back. At commit 38cf2a5, ``make signoff`` writes
+release 1.3's views by the same recipes to
+build/change1/rate_est/views. Each mode and corner has a pair of Liberty views: the late view
 for setup and late paths, and the early view for hold and early paths.
 A timer reads the pair together, the late view for max and the early view
 for min (in OpenSTA, ``read_liberty -max rate_est_slow.lib`` and

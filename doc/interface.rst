@@ -52,8 +52,8 @@ Ports
    * - ``res_map_cost``
      - out
      - 24C (72)
-     - Cost of map k at ``[24k +: 24]``. From release 1.3, 2^24 - 1 for a
-       map with size code 7 (an unused candidate slot).
+     - Cost of map k at ``[24k +: 24]``, 2^24 - 1 for a map with size
+       code 7 (an unused candidate slot).
    * - ``pal_valid``, ``pal_ready``
      - in, out
      - 1, 1
@@ -101,8 +101,8 @@ Ports
    * - ``res_color_cost``
      - out
      - 24
-     - Color cost of the candidate. From release 1.3, 2^24 - 1 when
-       ``pal_size`` is 7 (an unused candidate slot).
+     - Color cost of the candidate, 2^24 - 1 when ``pal_size`` is 7 (an
+       unused candidate slot).
    * - ``bv_valid``, ``bv_ready``
      - in, out
      - 1, 1
@@ -488,14 +488,11 @@ specification's Function section, never rejected.
    * - input
      - result
    * - Palette size code 7 (map tag or ``pal_size``)
-     - From release 1.3 the slot is unused, and its map field or color
-       cost is 2^24 - 1, while the map is still written and walked and
-       its table reads still take place. In releases 1.1 and 1.2 the size
-       code gives n = 9. The index cost reads table words beyond the
-       plane's range (the chroma index words for luma, the size words for
-       chroma) and byte 7 of the size word. The color cost uses the 8
-       colors present and n = 9 where n appears, so the cache flags never
-       stop on the marked count.
+     - The slot is unused, and its map field or color cost is 2^24 - 1.
+       The map is still written and walked, and its table reads still
+       take place. The rule is in the RTL from release 1.4 and was made
+       by an ECO in release 1.3. Releases 1.1 and 1.2 cost the slot by
+       the formulas with n = 9.
    * - An index at or above the palette size
      - The pixel takes the rank and context that the ordering rule gives
        it. A first index at or above n takes the uniform code's longer

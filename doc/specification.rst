@@ -112,12 +112,17 @@ mode flag with value 1. The largest legal result is 4,095 x 255 + 64 +
 255 + 255 = 1,044,799, below 2^21, so the 24-bit result needs no
 saturation.
 
-Inputs outside the legal ranges are computed by the same formulas. Size
-code 7 gives n = 9 and reaches table words beyond the plane's range
-(the chroma index words for luma, the size words for chroma). An index at
-or above n takes the rank that the ordering rule gives it. A block-size
-context of 7 and a mode context of 3 address the words and bytes that the
-formulas give.
+Size code 7 marks an unused candidate slot. Mode decision gives it to
+the slots of a pass for which it has no palette, and such a map costs the
+largest result, 2^24 - 1, so that it never wins the comparison. The map
+is still written, walked and counted like any other, and its table reads
+still take place at n = 9, beyond the plane's range (the chroma index
+words for luma, the size words for chroma).
+
+Other inputs outside the legal ranges are computed by the same formulas.
+An index at or above n takes the rank that the ordering rule gives it. A
+block-size context of 7 and a mode context of 3 address the words and
+bytes that the formulas give.
 
 Color cost
 ----------
@@ -156,12 +161,10 @@ whichever is smaller, plus one bit for the choice::
 
 The cost is 16 x (flags + bits of plane A + bits of plane B).
 
-Size code 7 gives n = 9 with only 8 colors present. The hardware uses the
-8 colors for marking and coding (7 V deltas) and n = 9 where n appears in
-a formula, so the flags never stop on the marked count, raw V coding
-counts 90 bits and delta V coding counts (bv + 1) x 8. A cache count
-above 16 is taken as 16. Plane-A colors out of order give negative deltas,
-which the formulas take as signed values.
+A transfer with size code 7 is an unused candidate slot, as in the index
+maps, and its cost is 2^24 - 1. A cache count above 16 is taken as 16.
+Plane-A colors out of order give negative deltas, which the formulas take
+as signed values.
 
 Vector cost
 -----------
@@ -373,6 +376,17 @@ result queue, whose head drives the result channel through the port skid
 buffer. The holding set is released as soon as its last counts have been
 read (step 9), ten cycles after its costing starts.
 
+The size codes of a costing sit in ``cost_info`` for its 12 steps. At
+step 11 (``MODE_STEP``), when ``result_id`` is loaded, they are decoded
+under the same enable into one flag per map, ``result_unused[k]``, which
+is set for size code 7. The flag cannot be taken from ``cost_info`` any
+later, because the next costing may load it in the cycle after step 11,
+four cycles before the finished sums reach the result queue.
+``result_unused`` holds until the next step 11, at least 12 cycles on.
+The carry-select sum of map k is ORed with ``result_unused[k]`` on its
+way into the result queue, so a forced field is queued, held and returned
+like any other.
+
 Each holding set has a clock gate of its own (``u_cost.g_set[0].u_gate``
 and ``u_cost.g_set[1].u_gate``) in place of a hold multiplexer, so its
 counts, descriptor and uniform-code lengths are clocked only in the cycle
@@ -422,6 +436,12 @@ Stage 0 holds the set beside the unit, because the port register sits in
 the strip at the west edge and stage 1 is the deepest logic of the unit.
 The vector cost registers are read in stage 3, so a set is costed with the
 register values in force at the edge that loads its stage-3 register.
+
+The size code of a palette reaches color stage 3 as ``s2_size``. Stage 3
+registers ``s3_unused`` (size code 7), stage 4 passes it on as
+``s4_unused``, and stage 5 loads ``out_cost`` with all ones when it is
+set. Both flags load with ``advance``, so a stall holds the flag with its
+transfer.
 
 Memories
 ========
@@ -987,6 +1007,14 @@ outline with its tolerance, rather than to 52% within 0.5. Release 1.2
 (run record 23) is built from this RTL; routed, its cells, taps and macros
 fill 55.3% of the core, against 58.3% in release 1.1.
 
+The freeze was reopened a second time for the unused-slot rule of Index
+cost and Color cost, and for nothing else. Release 1.3 made that rule as
+an ECO on release 1.2's routed database, and the next revision of the
+block takes the change into its RTL, as a later revision of a block does
+with an ECO's change. The RTL is frozen again at the commit of release
+1.4's RTL, named in the README. The outline stays at die 150.174 x
+225.261 um.
+
 Build repeatability
 ===================
 
@@ -1302,144 +1330,18 @@ hold and output hold, and the worst port of each port group. That is the
 margin that a chip must add where it times the block through the model
 rather than flat with the netlist and SPEF.
 
-ECO 1: unused candidate slots
-=============================
+Unused candidate slots
+======================
 
-Rule
-----
-
-Mode decision fills the candidate slots of a pass for which it has no
-palette with size code 7 (n = 9, one color more than a palette holds).
-Costed by the formulas, such a slot can come out cheaper than a real
-candidate and win the comparison. From release 1.3 an unused slot costs
-the largest result instead:
-
-- field k of ``res_map_cost`` is 2^24 - 1 when map k of the block has size
-  code 7;
-- ``res_color_cost`` is 2^24 - 1 when ``pal_size`` is 7.
-
-Nothing else changes. Such a map is still written, walked and counted,
-its cost-table reads still take place, and every other field, the ids,
-``res_color_cand``, the vector stream, the handshakes, the result order,
-the latencies and the 568-cycle block rate stay as in release 1.2. The
-formulas for size code 7 in Index cost and Color cost still describe
-release 1.2, whose database the ECO starts from.
-
-Release 1.3 is release 1.2's routed block with this change made as an
-ECO on its database. The frozen RTL and flow scripts stay as they are, so
-that make still rebuilds release 1.2. The RTL change is kept as a patch
-(eco/), which make applies to a copy of the RTL, the model and the
-testbench in build/change1/patched, where the test cases are generated
-again from the patched model. There the testbench reads its cases and has
-one more run, ``unused``, which takes the back-pressure procedure on a
-case of unused slots in every map position, in every combination and in
-blocks back to back, and of size-7 color transfers among ordinary ones.
-
-Pipeline
---------
-
-Index cost. The size codes of a costing sit in ``cost_info`` for its 12
-port steps. They are decoded in step 11 (``MODE_STEP``), when
-``result_id`` is loaded, into one register per map,
-``u_cost.result_unused[k]``, under the same enable. ``cost_info`` cannot
-be used later, because the next costing may load it in the cycle after
-step 11, four cycles before the finished sums reach the result queue.
-``result_unused`` holds until the next step 11, at least 12 cycles on.
-The carry-select sum of map k is ORed with ``result_unused[k]`` on its
-way into the result queue, so the forced field is queued, held and
-returned like any other.
-
-Color cost. The size code reaches stage 3 as ``s2_size``. Stage 3
-registers ``s3_unused`` (``s2_size == 7``), stage 4 passes it on as
-``s4_unused``, and stage 5 loads ``out_cost`` with all ones when it is
-set. Both registers load with ``advance``, so a stall holds the flag with
-its transfer.
-
-Netlist change
---------------
-
-The ECO script starts from release 1.2's routed database, and the edits
-are drawn from its netlist by query: registers by their names, and nets
-by what they drive and depend on. The sum bits are the nets in the queue
-entries' input logic that depend on the accumulator alone and feed a gate
-that does not. Each is checked by simulation of its cone to be the bit or
-its complement. Bits 0 to 3 of each field share their net with the
-accumulator's next state, so a force gate takes over only the loads in
-the queue entries' input logic. Bit 15 of field 0 reaches entry 2
-directly and the other entries through a buffer, and both nets get a
-gate. The enables are the nets that already load ``result_id`` and the
-color stages' registers. Slacks below are from release 1.2 (run record
-23, SPEF of the final database, ``func``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - change
-     - cells
-     - paths and present slack
-   * - ``u_cost.result_unused[0..2]``: scan flip-flop, size-code decode
-       and the enable multiplexer of ``result_id``, and a driver for the
-       flag
-     - 3 x 5
-     - ``cost_info`` to ``result_id``: setup +427 ps at SS, hold +20 ps
-       at FF
-   * - OR of ``result_unused[k]`` into each sum bit (an AND with its
-       complement where the netlist carries the inverted bit), a gate of
-       drive strength 4 beside the sum's driver that drives the wire to
-       the queue entries in its place
-     - 73
-     - accumulator to ``queue_cost``: setup +51 ps at SS (bit 23, the
-       carry chain's end), hold +33 ps at FF
-   * - ``u_color.s3_unused``, ``u_color.s4_unused`` with their enable
-       multiplexers, and the size-code decode
-     - 2 x 3 + 1
-     - stage 2 to 3 and 3 to 4: setup +29 ps at SS (``s4_wide``, not
-       touched), hold +26 ps at FF
-   * - ``out_cost`` bits 4 to 11 ORed with the flag under ``advance``
-     - 8 + 2
-     - stage 4 to 5: setup +147 ps at SS, hold +27 ps at FF
-   * - ``out_cost`` bits 0 to 3 and 12 to 23, constant 0 in release 1.2,
-       become one register loaded from ``s4_unused``. In the port skid
-       buffer, the net that carries ``spare_valid`` AND the spare register
-       of such a bit into both its registers becomes (spare_valid ? spare
-       : flag), an OR with (NOT spare_valid AND flag), so a held result
-       keeps its value.
-     - 3 + 2 + 16
-     - stage 5 to the port register: setup +562 ps at SS, hold +8.1 ps
-       at FF (``spare_data``, the input side)
-
-That is 126 cells. The new paths kept at least 21 ps of hold at FF, so
-no hold repair was needed, and setup on the sum of bit 23 came to
-+13.5 ps (run record 24). The six new registers are scan
-flip-flops. Each joins a chain after the nearest chain flop on its own
-clock net whose successor is on the same net, so chains 1, 2 and 3 grow
-to 1,624, 1,624 and 1,625 flops. No cell of release 1.2 is moved or
-resized, and only filler cells are removed, on the sites that the new
-cells take, each new cell on a run of whole fillers exactly its width.
-The touched nets are routed again incrementally. The largest setup risk
-is the sum of bit 23, whose 51 ps must absorb one OR gate and the
-longer wire to it.
-
-Build and sign-off
-------------------
-
-``make change1`` draws the edit list from release 1.2's netlist, layout
-and scan chain report (eco/change1_plan.py) and makes the change on the
-routed database (eco/change1.tcl). The changed block, its netlist, SPEF,
-GDS and scan chain report are written to build/change1/rate_est, and
-``make change1-views`` writes its hand-off views there by the flow's own
-recipes, with the view check. The abstract's pins are compared with
-release 1.2's, pin by pin (eco/compare_pins.py).
-
-The sign-off configuration rate_est_eco1 includes the same limits as
-rate_est. Its design is the patched copy, and its synthesized netlist is
-the copy's synthesis by the flow's script, so that ``equiv`` and ``rtl``
-prove the changed netlist against the patched RTL. Its [frozen] table
-starts from release 1.2's database and keeps the ports, pin shapes, pin
-order, outline, placement and clock tree, with the supply layers M8 and
-M9 unchanged. Its goals are the change's targets: at most 300 cells
-added, no cell moved, at most 1,500 nets routed again, and the sustained
-block rate still 568 cycles. ``make signoff`` signs off release 1.2's
-database as before, then makes the change and signs off the changed
-block with its own scripts.
+The rule for size code 7 in Index cost and Color cost was first made in
+release 1.3, as an ECO on release 1.2's routed database, while the RTL
+and flow scripts of release 1.2 stayed frozen. The ECO added 126 cells on
+filler sites, among them the six unused-slot flags as scan flip-flops
+in the nearest chains, moved no cell and routed the touched nets again.
+From release 1.4 the rule is part of the RTL, and make builds the block
+from it.
+The testbench's ``unused`` run takes the back-pressure procedure on
+unused slots in every map position, in every combination and in blocks
+back to back, and on size-7 color transfers among ordinary ones. Release
+1.3 is rebuilt by checking out commit 38cf2a5 and running
+``make signoff``.

@@ -6,7 +6,7 @@
 #   INT_DRIVER  sdc (the constraints' driver on every input) or ideal (no driver: the clock rows only)
 #   INT_DB, INT_SPEF  the routed database and its parasitics (build/rate_est/6_final.odb and .spef)
 #   INT_REPORT  the report file
-#   INT_REGISTERS  the register count that the database must hold (12979; 12985 with change 1)
+#   INT_REGISTERS  the register count that the database must hold (12985)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/rate_est
 
@@ -108,7 +108,7 @@ foreach inst [get_cells *] {
     lappend sram_names [list [get_full_name $inst] $value]
   }
 }
-if {[llength $registers] != [setting INT_REGISTERS 12979] || [llength $srams] != 19 || [dict size $ports] != [llength $port_values]} {
+if {[llength $registers] != [setting INT_REGISTERS 12985] || [llength $srams] != 19 || [dict size $ports] != [llength $port_values]} {
   fail "found [llength $registers] registers, [llength $srams] SRAM clock pins and [llength $port_values] of [dict size $ports] port registers"
 }
 lappend lines [format "%-16s %6s %8s %8s %8s %8s" "clock pins" count min mean max spread]

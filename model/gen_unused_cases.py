@@ -1,10 +1,10 @@
 import os
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: unused_slots_cases.py COPY")
-copy = sys.argv[1]
-sys.path.insert(0, os.path.join(copy, "model"))
+# writes the unused case into tests/cases, or into the folder given
+if len(sys.argv) > 2:
+    sys.exit("usage: gen_unused_cases.py [DIRECTORY]")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 import rate_est_model as model
@@ -136,6 +136,6 @@ errors = check_expectations(case)
 if errors:
     sys.exit("unused slot expectations:\n" + "\n".join(errors))
 
-directory = os.path.join(copy, "tests", "cases")
+directory = sys.argv[1] if len(sys.argv) > 1 else gen_cases.DEFAULT_DIRECTORY
 os.makedirs(directory, exist_ok=True)
 case.write(directory)

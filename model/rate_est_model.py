@@ -9,6 +9,8 @@ VCOST_BYTES = 74
 VCOST_WORDS = 19
 RESULT_BITS = 24
 OUT_OF_RANGE_COST = (1 << RESULT_BITS) - 1
+UNUSED_SIZE_CODE = 7
+UNUSED_COST = (1 << RESULT_BITS) - 1
 VECTOR_LIMIT = 1 << 14
 ID_BASE = 0x52450100
 
@@ -275,6 +277,9 @@ def block_groups(descriptor, maps, candidates=CANDIDATES):
 def block_result(descriptor, maps, table, candidates=CANDIDATES):
     costs = []
     for k in range(candidates):
+        if descriptor.size_codes[k] == UNUSED_SIZE_CODE:
+            costs.append(UNUSED_COST)
+            continue
         costs.append(index_map_cost(maps[k], descriptor.plane, descriptor.bsize_context,
                                     descriptor.mode_context, descriptor.size_codes[k], table))
     return descriptor.block_id, costs
@@ -504,6 +509,8 @@ def color_cost_bits(transfer):
 
 
 def color_cost(transfer):
+    if transfer.size == UNUSED_SIZE_CODE:
+        return UNUSED_COST
     return 16 * sum(color_cost_bits(transfer))
 
 

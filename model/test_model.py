@@ -521,3 +521,21 @@ def test_case_files_replay(name):
         assert replay_vectors(name, registers) == read_case(name, "bv_exp2")
     else:
         assert read_case(name, "map_exp2") == [] and read_case(name, "bv_exp2") == []
+
+
+# unused candidate slots
+
+def test_unused_slot_costs():
+    registers = model.RegisterFile()
+    for address, data in gen_cases.register_writes(gen_cases.REGISTER_SET_1):
+        registers.write(address, data)
+    rng = random.Random(19)
+    descriptor = model.BlockDescriptor(4, 8, 8, 0, 2, 1, [7, 3, 7][:model.CANDIDATES])
+    maps = [gen_cases.random_map(rng, 8, 8, min(code + 2, model.PALETTE_MAX)) for code in descriptor.size_codes]
+    _, costs = model.block_result(descriptor, maps, registers.table)
+    assert costs[0] == costs[2] == (1 << 24) - 1
+    assert costs[1] == model.index_map_cost(maps[1], 0, 2, 1, 3, registers.table)
+
+    colors = [10, 20, 30, 40, 50, 60, 70, 80]
+    assert model.color_cost(palette(0, colors, [], size=7)) == (1 << 24) - 1
+    assert model.color_cost(palette(0, colors, [], size=6)) == 16 * sum(model.color_cost_bits(palette(0, colors, [], size=6)))

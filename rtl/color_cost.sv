@@ -243,6 +243,7 @@ module color_cost (
 
   logic              s3_valid;
   logic [7:0]        s3_id;
+  logic              s3_unused;
   logic [2:0]        s3_cand;
   logic              s3_chroma;
   logic [7:0]        s3_unmarked;
@@ -264,6 +265,7 @@ module color_cost (
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_id <= s2_id;
+      s3_unused <= s2_size == 3'd7;
       s3_cand <= s2_cand;
       s3_chroma <= s2_chroma;
       s3_unmarked <= palette_mask(s2_size) & ~marked_after[15];
@@ -331,6 +333,7 @@ module color_cost (
 
   logic            s4_valid;
   logic [7:0]      s4_id;
+  logic            s4_unused;
   logic [2:0]      s4_cand;
   logic [2:0]      s4_wide;
   logic [7:0]      s4_base;
@@ -348,6 +351,7 @@ module color_cost (
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_id <= s3_id;
+      s4_unused <= s3_unused;
       s4_cand <= s3_cand;
       s4_wide <= {|wide_512, |wide_256, |wide_128};
       s4_base <= base;
@@ -379,7 +383,8 @@ module color_cost (
     if (advance) begin
       out_id <= s4_id;
       out_cand <= s4_cand;
-      out_cost <= {12'd0, bits, 4'd0};
+      // size code 7 marks an unused candidate slot, which gets the largest cost
+      out_cost <= s4_unused ? 24'hffffff : {12'd0, bits, 4'd0};
     end
   end
 

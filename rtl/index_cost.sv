@@ -205,6 +205,7 @@ module index_cost #(
   logic [INFO_W-1:0] cost_info;
   logic [3*C-1:0]    cost_uniform;
   logic [7:0]        result_id;
+  logic [C-1:0]      result_unused;
 
   assign port_free = ~port_cost | (port_step == MODE_STEP);
   assign table_wait = tbl_req & ~port_table & ~table_ack;
@@ -241,6 +242,9 @@ module index_cost #(
     end
     if (port_cost & (port_step == MODE_STEP)) begin
       result_id <= cost_info[7:0];
+      for (int k = 0; k < C; k++) begin
+        result_unused[k] <= &cost_info[14+3*k +: 3];
+      end
     end
   end
 
@@ -457,6 +461,13 @@ module index_cost #(
     end
   end
 
+  // size code 7 marks an unused candidate slot, whose field is forced to the largest cost
+  logic [24*C-1:0] unused_mask;
+
+  for (genvar k = 0; k < C; k++) begin : g_unused
+    assign unused_mask[24*k +: 24] = {24{result_unused[k]}};
+  end
+
   // result queue, one entry reserved by every walk
   logic [7:0]      queue_id [QUEUE];
   logic [24*C-1:0] queue_cost [QUEUE];
@@ -485,7 +496,7 @@ module index_cost #(
   always_ff @(posedge clk) begin
     if (acc_done) begin
       queue_id[queue_tail] <= result_id;
-      queue_cost[queue_tail] <= sum;
+      queue_cost[queue_tail] <= sum | unused_mask;
     end
   end
 

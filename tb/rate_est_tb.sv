@@ -1405,7 +1405,7 @@ module rate_est_tb;
         run_streams(0, 0);
         check_rate_rule();
       end
-      "backpressure": run_backpressure();
+      "backpressure", "unused": run_backpressure();
       "reset": run_reset();
       "tables": run_tables();
       "random": begin
