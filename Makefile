@@ -38,7 +38,7 @@ pdn: floorplan
 	$(call stage,3_pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl,$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/legalize.tcl,$(if $(CI_PLACEMENT),CI_PLACEMENT=$(CI_PLACEMENT)))
+	$(call stage,4_place,$(BUILD)/3_pdn.odb flow/place.tcl flow/legalize.tcl flow/spares.tcl flow/scan_replace.tcl constraints/func.sdc,$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl && $(OPENROAD) flow/legalize.tcl,$(if $(CI_PLACEMENT),CI_PLACEMENT=$(CI_PLACEMENT)))
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
@@ -94,6 +94,7 @@ signoff: final
 	bash sim/run_scan_shift.sh || failed=1; \
 	HOLD_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/report_hold_buffers.tcl || failed=1; \
 	PLACED_DB=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/views/rate_est.lef $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
+	SPARE_DB=$(BUILD)/6_final.odb SPARE_STAGE=routed SPARE_REPORT=$(BUILD)/spares_final.rpt $(OPENROAD) flow/check_spares.tcl || failed=1; \
 	exit $$failed
 
 # continuous integration: model tests, the bench with coverage, mutants and planted faults,
@@ -105,6 +106,7 @@ ci:
 	$(MAKE) place CI_PLACEMENT=1
 	signoff run signoff/rate_est.toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
 	$(OPENROAD) flow/check_floorplan.tcl
+	$(OPENROAD) flow/check_spares.tcl
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model

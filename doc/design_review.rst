@@ -465,3 +465,95 @@ were in the netlist plan and the test set-up.
        build/change1/patched, and the configuration has its [frozen]
        table.
      - ``frozen`` of rate_est_eco1, run record 25
+
+Spare cells
+===========
+
+The plan of the spare cells (specification, section Spare cells) was
+reviewed before the flow was changed, by working cases through the
+specification, the flow scripts and release 1.3's placed and routed
+databases, with a cover of the review's own. No flow stage was run for
+the review. The faults below came out of it. The clock tree, routing and
+sign-off of a block with spares had not been run when this table was
+written, so a fault whose cover is a later stage is listed as open there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Port strip cells at x = 1.3 um in the bank-row heights (the input
+       buffer ``input7489`` at 1.32, 6.62 um) were 27.2 um from the
+       farthest cell of the nearest group site on a 2 um grid, since the
+       bank channels lie one macro width east of the strip. The cover
+       could not end, and the distance measure was not stated.
+     - high
+     - The distance is taken to the outline of a complete group. Sites
+       also lie in columns against each macro's halo, so groups stand at
+       the west edge of bank 0's and bank 4's channels. The cover fails
+       with the unreached cells listed.
+     - spare check on the placed database of CI's placement (farthest
+       cell 24.53 um from a group)
+   * - S2
+     - The floorplan check and the integration report counted every
+       SDFH cell, so the spare flops would have read as scan flops off
+       the chains (12,979 + N against 12,979 tied inputs) and broken the
+       register count.
+     - high
+     - Both scripts, the scan stitcher and the clock tree script skip
+       every instance named ``spare_``.
+     - floorplan check on CI's placement (12,985 scan flops)
+   * - S3
+     - The clock tree script hangs each SRAM's clock on the leaf of its
+       nearest bank register. A group at the north end of bank 0's
+       channel puts its flop 3.4 um from the macro's clock pin, against
+       4.2 um for the nearest bank register, so the SRAM would follow a
+       spare flop's leaf.
+     - medium
+     - The search skips spares.
+     - open: clock tree of a build with spares
+   * - S4
+     - A spare flop in the cost unit sits on the ungated clock, a median
+       17.2 um from the nearest ungated register. A change there that
+       needs a gated register has to move the flop's clock pin to a
+       gated leaf.
+     - medium
+     - None. The spare flops take the ungated clock by the plan's
+       decision, since a register behind a unit's clock gate can be
+       made from the ungated one and the gate's enable in metal. Listed
+       as a weakness.
+     - none
+   * - S5
+     - The plan had no rule for a spare taken into use: it would keep its
+       name, so the stitcher would skip it and the spare check would fail
+       on its connected output.
+     - medium
+     - A used spare is renamed without the prefix, and a used flop gets
+       ``scan_en`` and a place in a chain.
+     - open: no change has used a spare yet
+   * - S6
+     - The plan allowed a spare to be swapped for its SLVT twin, which
+       changes the threshold implant, a base layer.
+     - medium
+     - The specification says that a swap is not metal-only.
+     - none needed
+   * - S7
+     - The plan did not say which release carries the spares. Added to
+       the flow, they would change the database that an older release's
+       scripts rebuild.
+     - medium
+     - Spares come with release 1.4, rebuilt from RTL. Releases 1.3 and
+       1.2 are rebuilt from their own commits, whose flows have none.
+     - README, releases
+   * - S8
+     - The plan claimed the drives of the surrounding logic, but release
+       1.3's netlist has 5,801 INVx1 against 92 INVx2, no XOR2x1 against
+       1,924 XOR2x2, and no BUFx4 against 83 BUFx4f.
+     - low
+     - The groups take INVx1, XOR2x2 and BUFx4f.
+     - spare check (masters)

@@ -796,12 +796,15 @@ Spare cells
 The block carries groups of spare cells so that a later logic change can
 be made in the metal layers alone. Each group holds the twelve cells
 below. They are LVT cells, the flavor that synthesis maps the logic to,
-at the drives the mapped logic uses most. The flow keeps SLVT for timing
-repair, so a spare that has to be faster is swapped for its SLVT twin of
-the same footprint. The buffer has drive 4 to carry a changed signal
-across a unit or to a fan-out of a dozen pins. The flip-flop is the scan
-flop that every register of the block becomes, so it has the same clock
-pin load and timing as its neighbours.
+at the drive that the mapped logic uses most for each function (INVx1,
+NAND2x1, NOR2x1, OAI22x1 and XOR2x2 in release 1.3's netlist), so a
+changed gate has the delay and load of the gate it joins. The buffer is
+BUFx4f, the strongest buffer that the logic uses, to carry a changed
+signal across a unit or to a fan-out of a dozen pins. The flip-flop is the
+scan flop that every register of the block becomes, so it has the same
+clock pin load and timing as its neighbours. A spare can't be swapped
+for its SLVT twin in a metal-only change, since the threshold voltage is
+set in the base layers.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +815,7 @@ pin load and timing as its neighbours.
      - count
      - inputs tied to
    * - ``inv_0``, ``inv_1``
-     - INVx2_ASAP7_75t_L
+     - INVx1_ASAP7_75t_L
      - 2
      - low
    * - ``nand2_0``, ``nand2_1``
@@ -832,11 +835,11 @@ pin load and timing as its neighbours.
      - 1
      - low
    * - ``xor2_0``
-     - XOR2x1_ASAP7_75t_L
+     - XOR2x2_ASAP7_75t_L
      - 1
      - low
    * - ``buf_0``
-     - BUFx4_ASAP7_75t_L
+     - BUFx4f_ASAP7_75t_L
      - 1
      - low
    * - ``dff_0``
@@ -852,14 +855,17 @@ An instance is named ``spare_g<group>_<name>`` (``spare_g12_nand2_0``) and
 its tie nets ``spare_g<group>_high`` and ``spare_g<group>_low``, so an ECO
 script finds a group by query. The high tie drives 8 inputs and the low tie
 14. A tie cell may drive at most 16 inputs, all inside its group. Outputs
-stay unconnected.
+stay unconnected. A spare taken into use by a change is renamed without the
+``spare_`` prefix, so that the spare check judges the unused ones alone.
+A flip-flop taken into use also gets ``scan_en`` on SE and a place in a
+chain, since the scan stitcher skips every spare.
 
 Placement. Groups are placed after global placement, so that they follow
 the logic where the placer put it. A greedy cover picks group sites from
 a 2 um grid of the standard-cell area, each time the site that reaches
 the most logic cells not yet reached, until every placed logic cell has
-every cell of some group within 25 um. A cell of a result unit counts as
-reached only within 16 um, so groups are denser in the index cost, color
+the outline of some complete group within 25 um of its center. A cell of
+a result unit counts as reached only within 16 um, so groups are denser in the index cost, color
 cost and vector cost units and their result queues, where a later change
 is most likely. A result unit's area is taken from its registers, which
 keep their unit's name in the netlist. The cover starts again with a
@@ -870,7 +876,7 @@ cells around it.
 
 Keep-outs. No group site is in the port strip (x below the bank rows'
 west edge), so the port registers and the pins' entry stay as they are,
-and none is within 0.8 um of a macro, which covers the 0.5 um halo. Port
+and none is within the 0.5 um halo of a macro. Port
 strip cells beside the bank rows are reached by groups at the west edge
 of bank 0's channels.
 
@@ -888,7 +894,7 @@ counted apart from the scan flops.
 
 Check. The spare check reads the placed and the routed database. It fails
 unless every group is complete and named as above, every placed logic
-cell has a complete group within 25 um, every spare input is on its
+cell has the outline of a complete group within 25 um, every spare input is on its
 group's tie net within the fan-out limit, every spare output is
 unconnected, every spare cell is fixed and dont_touch (a flip-flop from the
 clock tree on), and (on the routed

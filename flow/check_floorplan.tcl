@@ -527,7 +527,7 @@ foreach net {VDD VSS} {
 set scan_flops 0
 set tied 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     set net [[$inst findITerm SI] getNet]
     if {$net ne "NULL" && [string match scan_tie_* [$net getName]]} {

@@ -20,7 +20,7 @@ set start [clock seconds]
 set block [ord::get_db_block]
 set register_nets {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set net [[$inst findITerm CLK] getNet]
     dict lappend register_nets [$net getName] $inst
   }
@@ -50,6 +50,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# spare flops are held from here on, once the tree has taken them as sinks
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # chains are stitched on the built tree, which they follow leaf by leaf
 source flow/scan_stitch.tcl
@@ -178,7 +185,7 @@ proc tree_registers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
       lappend registers $inst
     } elseif {[string match BUF* $master]} {
       set below [[$inst findITerm Y] getNet]
@@ -213,7 +220,7 @@ foreach inst [$block getInsts] {
 }
 set ungated {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated $inst]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated $inst] && ![string match spare_* [$inst getName]]} {
     lappend ungated $inst
   }
 }

@@ -17,7 +17,9 @@ read_sdc constraints/func.sdc
 
 set start [clock seconds]
 
-# legalize
+# legalize, then the spare groups on fixed sites among the legal cells, which are legalized again around them
+detailed_placement
+source flow/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

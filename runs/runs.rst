@@ -211,6 +211,16 @@ Records of each run are beside this table.
      - 0
      - 0 router violations; sign-off DRC passes
      - 11,374
+   * - 27 spares placement
+     - main, ahead of release 1.4
+     - 3
+     - placement (CI mode) with 67 spare groups
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 11,135 (placement report: 17,836 less 6,701 of macros, taps in)
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

@@ -48,6 +48,15 @@ max = 123
 figure = "ir_drop_pct"
 max = 2.669
 
+# release 1.4 keeps the margins of release 1.3 (+10.485 ps setup, +5.47 ps hold) within 2 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0085
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0035
+
 [[fault]]
 patch = "tests/faults/bank_late_request.patch"
 command = "bash sim/run_bank_latency.sh"

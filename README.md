@@ -6,9 +6,13 @@ Donousa-RateEst is the palette and intra block copy (IntraBC) rate estimator of 
 
 The picture is of the routed block of release 1.3 (run 25, commit bdb20b0, whose database the release run built again).
 
+## Work toward release 1.4
+
+Release 1.3 stays the current release. Main holds the RTL and flow of release 1.4, which has not yet been built to GDS or signed off. Functional change 1 is in the RTL, model and testbench, whose cases and testbench equal release 1.3's patched copy but for the case path, and the bench has a twelfth run, `unused`. The flow places groups of spare cells for metal-only changes after legalization (the specification's Spare cells section; design review findings S1 to S8). CI's placement of the new RTL holds 67 groups of 12 cells, 804 in all, and passes the spare check with its farthest logic cell 24.53 um from a group, and the floorplan check (runs/27_spares_placement.rst).
+
 ## Release 1.3
 
-Release 1.3 is release 1.2 with functional change 1 (the specification's ECO 1 section): field k of `res_map_cost` is 2^24 - 1 when map k has size code 7, and `res_color_cost` is 2^24 - 1 when `pal_size` is 7. Nothing else changes at the boundary. The change was made as an ECO on release 1.2's routed database. The frozen RTL and flow still rebuild release 1.2's database in build/rate_est, the RTL and model change is a patch (eco/eco1.patch) that make applies to a copy in build/change1/patched, and eco/change1.tcl makes the netlist change on the routed database, in build/change1/rate_est. Release 1.3 is commit 38cf2a5. Its release run (runs/26_release_1_3.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, rc 0. It gave `SIGNOFF PASS rate_est: 30 passed` and `SIGNOFF PASS rate_est_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with `record` passing at both, and every own script passed on both blocks. Its databases are identical by SHA-256 to those of runs 23 and 25.
+Release 1.3 is release 1.2 with functional change 1 (the specification's Unused candidate slots section): field k of `res_map_cost` is 2^24 - 1 when map k has size code 7, and `res_color_cost` is 2^24 - 1 when `pal_size` is 7. Nothing else changes at the boundary. The change was made as an ECO on release 1.2's routed database. At that commit the frozen RTL and flow rebuild release 1.2's database in build/rate_est, a patch in eco/ makes the RTL and model change on a copy, and a script in eco/ makes the netlist change on the routed database in build/change1/rate_est. Release 1.3 is commit 38cf2a5. To rebuild it, check out 38cf2a5 and run `make signoff` in an empty build folder. From release 1.4 on the change is in the RTL, and eco/ has left main. Its release run (runs/26_release_1_3.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, rc 0. It gave `SIGNOFF PASS rate_est: 30 passed` and `SIGNOFF PASS rate_est_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with `record` passing at both, and every own script passed on both blocks. Its databases are identical by SHA-256 to those of runs 23 and 25.
 
 | target (the specification's) | limit | release 1.3 |
 |---|---|---|
@@ -26,7 +30,7 @@ Release 1.3 is release 1.2 with functional change 1 (the specification's ECO 1 s
 | static IR drop | 3% per rail | 1.90% on VDD, 1.21% on VSS, at 104.8 mW (TT, workload) |
 | RTL coverage, mutants | 90% lines and branches; 85% of 30 mutants, 70% of 20 in control | met on the patched RTL (sign-off `coverage` and `mutants`) |
 
-The targets of the change stand as `[[goal]]` entries in signoff/rate_est_eco1.toml, which the sign-off judges, beside the same locked limits as rate_est.
+At that commit the targets of the change stood as `[[goal]]` entries in signoff/rate_est_eco1.toml, which the sign-off judged, beside the same locked limits as rate_est.
 
 | target of the change | bound | release 1.3 |
 |---|---|---|
@@ -40,7 +44,7 @@ Against release 1.2, the change moved setup from +10.56 to +10.49 ps (the same r
 
 ## Release 1.2
 
-Release 1.2 is commit 81bd9c0. Its database is what `make signoff` still builds in build/rate_est at every later commit, and checking out 81bd9c0 and running `make signoff` in an empty build folder rebuilds the release as it was. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule. The sign-off command's release bars (`--release`, run afterwards on the same build with a folder of its own) also gave SIGNOFF PASS; there the extra bench does not count, and 29 of 30 mutants are caught, the survivor being the walk clock gate's enable mutant that only the extra bench catches (below).
+Release 1.2 is commit 81bd9c0. Its database is what `make signoff` builds in build/rate_est at every commit up to release 1.3, and checking out 81bd9c0 and running `make signoff` in an empty build folder rebuilds the release as it was. Its release run (runs/23_release_1_2.rst) was a clean clone of that commit with an empty build folder at `NUM_THREADS` = 8 and `make signoff` once, without `--record`, with no commit pulled in between. The sign-off run ended with `SIGNOFF PASS rate_est: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, the `record` check judging its figures against runs/signoff.csv, which run 22 recorded. Every own script in the same `make signoff` passed: the view check (68 of 68 items), bank access on the RTL and on the final netlist, four-state reset, scan shift through all 8 chains, the floorplan check with the pin order, and the count of hold buffers in the final database. The block is signed off by the specification's rule. The sign-off command's release bars (`--release`, run afterwards on the same build with a folder of its own) also gave SIGNOFF PASS; there the extra bench does not count, and 29 of 30 mutants are caught, the survivor being the walk clock gate's enable mutant that only the extra bench catches (below).
 
 Release 1.2 is the power and area recovery of release 1.1 at the same function, ports, pin order, `CANDIDATES` and outline: the design is mapped flat and without ABC's fan-out buffering, the two holding sets of the cost unit and the 16 index SRAM halves are clocked through gates of their own (design review findings G1 to G6), the scan chains are stitched after the clock tree leaf by leaf, the SRAMs of one clock tap hang on a buffer of their own, and the ECO stage repairs setup by sizing and hold on the route's extraction before it routes the block again. The hand-off SDC views are plain SDC and the view check reads them in a session with no sign-off files. The RTL is frozen at 45d27d1 (the specification's RTL freeze section). The figures below come from run 23.
 
@@ -78,7 +82,7 @@ Release 1.1 is commit cca15c9 (runs/17_release_1_1.rst), signed off with `SIGNOF
 
 ## Status
 
-Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst, restated from the changed block of release 1.3), reference model and generated cases, RTL of every unit, self-checking testbench with eleven runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. The RTL freeze was reopened for release 1.2 and declared again at commit 45d27d1 (the specification's RTL freeze section); the floorplan sets the outline and the floorplan check and the limits hold it. Functional change 1 (release 1.3) is an ECO on release 1.2's routed database: its plan was reviewed (design review record, findings C1 to C6), its directed test (the bench run `unused`) fails on the release 1.2 RTL and passes on the patched copy, and CI applies the patch and runs the patched model's tests and the change's bench on every landing.
+Closed: specification, interface and design review record (doc/), integration notes for the chip (doc/integration.rst, restated from the changed block of release 1.3), reference model and generated cases, RTL of every unit, self-checking testbench with twelve runs and the walk clock gate check, bank access, four-state reset and scan shift simulations, constraints for `func` and `shift`, the flow from synthesis to GDS with scan stitching, a clock tree and an ECO stage, a build that repeats bit for bit at a fixed thread count, the hand-off views with their check, the pin-order check, and the sign-off run of the routed block. The RTL freeze was reopened for release 1.2 and declared again at commit 45d27d1 (the specification's RTL freeze section); the floorplan sets the outline and the floorplan check and the limits hold it. Functional change 1 was made in release 1.3 as an ECO on release 1.2's routed database (design review record, findings C1 to C6) and is in the RTL on main. Its directed test, the bench run `unused`, fails on the release 1.2 RTL.
 
 Open: the pending list (signoff/pending) is empty. Off target and reported, not cut: logic cells are about 1.4 times the planned 50,000 (below). The late Liberty views leave out each output's port wire delay and are optimistic on output setup by up to 3.29 ps (`scan_out[0]`, at FF); the view check's bound admits it as derived, and the integration notes give it as margin for a chip that times through the views.
 
@@ -86,7 +90,7 @@ Known weaknesses and what was not done:
 - Change 1 took 1.3 ps of hold at FF from every input, because the register that the port budgets count from, the one nearest the mean clock arrival, changed with the six new registers. The west inputs now keep 7.4 to 19.7 ps at FF (release 1.2: 8.7 to 21.0), and the integration notes give it as the limit on early chip clocks.
 - The six new registers joined scan chains 1, 2 and 3 without regard to chain parity, so chain 2 no longer inverts and chain 3 now does. A test program written for release 1.2 must take the new lengths (doc/integration.rst, Scan).
 - The change's force gates on the map sums are OR2 and AND2 cells of drive strength 4 placed beside the sums' drivers, chosen after two placements that left +6.2 and +5.2 ps of setup on the carry chain's end (runs/24_change1_placement.rst). Their path now has +13.5 ps, and the block's worst path is still release 1.2's register-port path.
-- The patched copy's testbench reads its cases from build/change1/patched, a path written into the patch, since the locked testbench reads tests/cases from the project's root.
+- The spare flops take the ungated clock, so a change that needs a register behind a unit's clock gate moves the flop's clock pin or makes the gating in metal (design review S4). The rule for a spare taken into use (S5) has not been exercised, and the clock tree script's skip of spares beside the SRAMs (S3) has not yet run on a database.
 - The integration notes' table of the largest model margin of each port group was derived for release 1.2 and not again for release 1.3.
 - Setup margin is +10.5 ps, on the register port's read data (`u_regs.vc_rd_index[0]` to `u_regs.reg_rdata[25]`). Every `reg_rdata` path runs through one 66-load read select net, which was not restructured, and the ECO stage's full reroute took about 10 ps from these paths in run 22.
 - Hold is +5.5 ps at FF, on an index SRAM's write data. The index SRAMs are clocked about 50 ps after the registers that launch into them, and 818 of the 1,649 hold buffers sit on SRAM inputs.
@@ -104,13 +108,13 @@ Known weaknesses and what was not done:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement (with `CI_PLACEMENT=1`, without the timing-driven global placement), `signoff run --early` on the placed database, the floorplan check, and for change 1 the patched copy, its model tests and `signoff run signoff/rate_est_eco1.toml --only lock,design,bench` |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants,faults`, the flow through placement (with `CI_PLACEMENT=1`, without the timing-driven global placement), `signoff run --early` on the placed database, the floorplan check and the spare check (`flow/check_spares.tcl`) on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement; a stage runs again only when the content of its inputs changed |
-| `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views and their check, the whole sign-off run, bank access on the RTL and the final netlist, the reset and scan shift simulations, the floorplan and pin-order check and the count of hold buffers in the final database against 2,400 (`flow/report_hold_buffers.tcl`); `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
+| `make signoff` | every stage to GDS (synthesis, floorplan, power grid, placement, clock tree, route, ECO on the routed database, GDS), the hand-off views and their check, the whole sign-off run, bank access on the RTL and the final netlist, the reset and scan shift simulations, the floorplan and pin-order check, the count of hold buffers in the final database against 2,400 (`flow/report_hold_buffers.tcl`) and the spare check on the final database; `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `make views` | the hand-off views of the routed block in build/rate_est/views (a late and an early Liberty view for `func` and `shift` at SS and FF, each written in a session of its own, the early ones from run-time copies of the kit's libraries at the low end of their pin capacitance ranges; abstract LEF, netlist, SPEF and GDS, and for each Liberty view an SDC of its name in plain SDC, with the port budgets counted from `clk`), then the view check `flow/check_views.tcl`, whose report is build/rate_est/views_check/report.txt; the specification's Hand-off views section lists each file |
 | `python3 flow/report_netlist.py NETLIST`, `yosys -c flow/report_enables.tcl`, `openroad flow/report_clock_gates.tcl` | cells of a netlist by class with inverters and buffers by driver and load, registers that hold under an enable by unit and enable, and the enable setup and hold of every clock gate (`GATE_MODE` = `func` or `shift`) |
 | `openroad flow/report_integration.tcl` (`INT_MODE`, `INT_CORNER`, `INT_DRIVER`), `klayout -zz -r flow/report_edges.py -rd def=DEF`, `python3 flow/report_view_differences.py build/rate_est/views_check` | the integration notes' figures: clock arrival at the registers, the port registers and each SRAM with and without the constraints' input driver, and the worst slack of each port group, one mode and corner a session; the nearest signal wires, pins and cells to each edge of the die; the view check's differences between the Liberty views and the block, port by port |
-| `make change1`, `make change1-views`, `make change1-signoff` | functional change 1 on release 1.2's routed database: the patched copy in build/change1/patched with its cases generated again (`make change1-copy`) and its synthesis by the flow's script (`make change1-synth`), the edit list drawn from release 1.2's netlist (`eco/change1_plan.py`), the change on the database (`eco/change1.tcl`) into build/change1/rate_est, its hand-off views by the flow's own recipes with the view check, the comparison of the abstract's pins with release 1.2's (`eco/compare_pins.py`), `signoff run signoff/rate_est_eco1.toml` and the own scripts on the changed block; `make signoff` runs all of it after release 1.2's sign-off |
+| `openroad flow/check_spares.tcl` (`SPARE_DB`, `SPARE_STAGE` = `placed` or `routed`, `SPARE_REPORT`) | the spare check: groups and their cells, ties, unconnected outputs, fixed and dont_touch status, keep-outs, the 25 um reach of every logic cell, and on the routed database each spare flop's clock leaf and its absence from the chains |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `bash sim/run_bank_latency.sh [NETLIST]`, `bash sim/run_reset_x.sh` | bank access simulation on the RTL or on a netlist such as build/rate_est/6_final.v, and four-state reset simulation |
 
@@ -126,12 +130,11 @@ The project needs the `signoff` command, which is its sign-off. The block is sig
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, SRAM and clock-gate simulation models |
-| model/ | reference model, case generator and model tests |
+| model/ | reference model, case generators and model tests |
 | tests/cases/ | generated test inputs and expected results; tests/faults/ planted faults for the own simulations |
 | sim/ | own simulations (bank access on the RTL and on a netlist, four-state reset, scan shift) |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the pin-order file |
-| signoff/ | sign-off configurations (rate_est for release 1.2's database, rate_est_eco1 for the changed block) and the locked limits |
-| eco/ | functional change 1: the patch of the RTL, model and testbench, the directed test's case set, the edit list generator and the script that makes the change on the routed database |
+| signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review record, integration notes |
 | runs/ | run records and the layout picture |
