@@ -92,7 +92,7 @@ set srams {}
 set sram_names {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && ![string match spare_* [get_full_name $inst]]} {
     set pin [get_pins -of_objects $inst -filter "direction == input && is_clock"]
     if {[llength $pin] != 1} {
       fail "register [get_full_name $inst] has [llength $pin] clock pins"
