@@ -1017,9 +1017,9 @@ The freeze was reopened a second time for the unused-slot rule of Index
 cost and Color cost, and for nothing else. Release 1.3 made that rule as
 an ECO on release 1.2's routed database, and the next revision of the
 block takes the change into its RTL, as a later revision of a block does
-with an ECO's change. The RTL is frozen again at the commit of release
-1.4's RTL, named in the README. The outline stays at die 150.174 x
-225.261 um.
+with an ECO's change. The RTL is frozen again at commit eec551f, whose
+synthesis gives 68,074 cells, 12,985 of them flip-flops and 22 clock gates (synthesis report
+of run record 27). The outline stays at die 150.174 x 225.261 um.
 
 Build repeatability
 ===================
