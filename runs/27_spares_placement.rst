@@ -67,3 +67,33 @@ by a test script outside the repository, and each gave SPARE CHECK FAIL.
 
 Not run: the timing-driven placement, the clock tree with spare flops,
 routing, the ECO stage and sign-off of a block with spares.
+
+Timing-driven placement and clock tree
+--------------------------------------
+
+The same commit's flow was then run with timing-driven global placement
+and the clock tree stage (``make cts``, ``NUM_THREADS`` = 8). The cover
+gave 64 groups (768 cells) at 15.0 um in the result units. Placement with
+ideal clocks read a worst setup slack of -11.16 ps (u_vector.s0_ref[1] to
+s1_coded[10]), against -5.04 ps in release 1.3. After the tree and its
+repairs the placement estimate read +9.61 ps of setup and +1.41 ps of
+hold. No SRAM clock was hung on a spare flop's leaf.
+
+The spare check at stage ``routed`` on this clock tree database failed:
+
+::
+
+   tie nets not dont_touch 0, spare flops not dont_touch 0
+   scan flops 12985, on chains by build/rate_est/5_scan_chains.rpt 12985, spare flops 64
+   FAIL coverage: scan_in_buffer_1 at 111.05 223.16 um is 25.13 um from the nearest complete group
+   farthest logic cell hold10920 at 112.02 223.97 um, 26.08 um from spare_g61 (limit 25 um)
+   coverage: 8 violations
+   SPARE CHECK FAIL
+
+The four ``scan_in`` buffers and four hold buffers on them are placed by
+the scan stitcher at the north-edge scan pins, after the spares, where the
+placement had no logic for the cover to reach. Every spare flop was on an
+ungated leaf (64 flops on leaves of ``clk_regs``), dont_touch and off the
+chains. The cover must take the positions of the cells that come after
+it, such as the scan pins' buffers, before the spare check can pass on a
+routed database. That fix had not been made when this record was written.

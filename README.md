@@ -8,7 +8,7 @@ The picture is of the routed block of release 1.3 (run 25, commit bdb20b0, whose
 
 ## Work toward release 1.4
 
-Release 1.3 stays the current release. Main holds the RTL and flow of release 1.4, which has not yet been built to GDS or signed off. Functional change 1 is in the RTL, model and testbench, whose cases and testbench equal release 1.3's patched copy but for the case path, and the bench has a twelfth run, `unused`. The RTL is frozen again at eec551f, the commit that took the change in (the specification's RTL freeze section). The flow places groups of spare cells for metal-only changes after legalization (the specification's Spare cells section; design review findings S1 to S8). CI's placement of the new RTL holds 67 groups of 12 cells, 804 in all, and passes the spare check with its farthest logic cell 24.53 um from a group, and the floorplan check (runs/27_spares_placement.rst).
+Release 1.3 stays the current release. Main holds the RTL and flow of release 1.4, which has not yet been built to GDS or signed off. Functional change 1 is in the RTL, model and testbench, whose cases and testbench equal release 1.3's patched copy but for the case path, and the bench has a twelfth run, `unused`. The RTL is frozen again at eec551f, the commit that took the change in (the specification's RTL freeze section). The flow places groups of spare cells for metal-only changes after legalization (the specification's Spare cells section; design review findings S1 to S8). CI's placement of the new RTL holds 67 groups of 12 cells, 804 in all, and passes the spare check with its farthest logic cell 24.53 um from a group, and the floorplan check (runs/27_spares_placement.rst). On the clock tree database of the same flow the spare check fails: the scan input buffers and their hold buffers, which the scan stitcher places at the north-edge scan pins after the spares, lie up to 26.08 um from a group, so the cover must also take the places of the cells added after it.
 
 ## Release 1.3
 
