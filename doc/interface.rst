@@ -238,6 +238,11 @@ vector     T+6                         T+7
 map        L+N+28                      L+N+29
 =========  ==========================  ===========================
 
+The figures hold when the channel's result ready was high at every edge
+from T - 3 on, and for a map when every earlier map result was taken
+before edge L. A table access granted meanwhile adds one cycle to a map
+result.
+
 ``pal_ready`` and ``bv_ready`` fall only when their results back up or
 during reset. ``map_ready`` is low only while the writer has no free half (both
 halves hold blocks not yet released by the walker), during reset, or while
@@ -335,6 +340,8 @@ bit    ``STATUS``
 31:5   0
 =====  ==============================================================
 
+A result in a west port skid buffer, up to two a channel, sets no bit.
+
 Table access
 ------------
 
@@ -355,7 +362,9 @@ the acknowledge. ``reg_ack`` is high for exactly one cycle, and
 the block ignores ``reg_req`` until it has sampled ``reg_req`` low at
 least once, so the hub must drop ``reg_req`` for at least one cycle
 between requests. A hub that keeps ``reg_req`` high one cycle past
-``reg_ack`` gets exactly one access.
+``reg_ack`` gets exactly one access. A reset ends this, so a request
+still high at edge B+4 is served, even one acknowledged before the
+reset.
 
 The request is first sampled at edge t, the first edge that samples
 ``reg_req`` high after it has been sampled low. ``reg_ack`` is then high
@@ -369,6 +378,9 @@ access                                          ``reg_ack``
 ``TABLE_HI`` write or table read, port idle     t+4
 table access behind a costing, longest wait     t+15
 ==============================================  ==========
+
+The port is idle when every block whose last group was transferred
+before edge t - 2 has had its result taken by edge t.
 
 A ``VCOST`` write changes the vector cost registers at edge t+2, and a
 ``TABLE_LO`` write loads the staging register at edge t+1. A table access
@@ -395,6 +407,9 @@ B+4                     first input transfer can complete, first register
                         request can be sampled
 ======================  =====================================================
 
+When ``rst_n`` is sampled low again before edge B+3, the ports stay held
+until edge B+3 of the later reset.
+
 - Input transfers that complete at edge A or A+1 are discarded. They give
   no result, and a map group taken then does not count.
 - A result presented in the cycle between edges A and A+1 may still be
@@ -406,7 +421,8 @@ B+4                     first input transfer can complete, first register
   (between the two halves, or before ``reg_ack`` of ``TABLE_HI``) leaves
   that word undefined.
 - Cost tables, vector cost registers and the staging register keep their
-  contents through reset.
+  contents through reset. A ``TABLE_HI`` write after a reset writes the
+  half staged before it.
 - After reset the writer discards map groups until one with the
   first-group bit.
 
@@ -430,10 +446,12 @@ follows.
        table, because a write is placed only between two costings.
    * - Vector cost write while vectors are costed
      - Every vector set transferred at the ``bv`` port at or after edge
-       t - 1 sees the new value. Without back-pressure on ``res_bv`` every
-       set transferred before edge t - 1 sees the old value. Under back-pressure
-       such a set may see either value, and no set whose result was
-       transferred before edge t sees the new one.
+       t - 1 sees the new value. A set transferred at edge T before t - 1
+       sees the old value when there is no back-pressure
+       (``res_bv_ready`` high at every edge from T - 3 until the set's
+       result is taken). Under back-pressure such a set may see either
+       value, and no set whose result was transferred before edge t sees
+       the new one.
    * - ``TABLE_LO`` write, then a read of the same word
      - The read returns the word as it is in the tables, without the
        staged half. The staged half is written only by the next
