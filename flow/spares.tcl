@@ -94,7 +94,28 @@ foreach inst [$block getInsts] {
   }
   incr logic_count
 }
-puts "spares: $logic_count logic cells in [dict size $bins] bins, port strip east edge $strip_x1 um"
+# pins off the port strip, where the scan stitcher and the clock tree place buffers after the spares, count as cells
+set pin_points 0
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < $strip_x1} {
+    continue
+  }
+  set x [expr {min(max($x, $core_x0), $core_x1)}]
+  set y [expr {min(max($y, $core_y0), $core_y1)}]
+  set key [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}] 0]
+  if {[dict exists $bins $key]} {
+    lassign [dict get $bins $key] count bx0 by0 bx1 by1
+    dict set bins $key [list [expr {$count + 1}] [expr {min($bx0, $x)}] [expr {min($by0, $y)}] \
+      [expr {max($bx1, $x)}] [expr {max($by1, $y)}]]
+  } else {
+    dict set bins $key [list 1 $x $y $x $y]
+  }
+  incr pin_points
+}
+puts "spares: $logic_count logic cells and $pin_points pins off the strip in [dict size $bins] bins, port strip east edge $strip_x1 um"
 
 # a group's rows: each on a row of the core and clear of fixed cells and of groups placed before it
 proc site_rows {x y} {
