@@ -135,6 +135,7 @@ module rate_est #(
     .WIDTH (MAP_W)
   ) port_map (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (map_valid),
@@ -153,6 +154,7 @@ module rate_est #(
     .WIDTH (PAL_W)
   ) port_pal (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (pal_valid),
@@ -171,6 +173,7 @@ module rate_est #(
     .WIDTH (BV_W)
   ) port_bv (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (bv_valid),
@@ -191,6 +194,7 @@ module rate_est #(
     .WIDTH (RES_MAP_W)
   ) port_res_map (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (map_out_valid),
@@ -211,6 +215,7 @@ module rate_est #(
     .WIDTH (RES_COLOR_W)
   ) port_res_color (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (color_out_valid),
@@ -231,6 +236,7 @@ module rate_est #(
     .WIDTH (RES_BV_W)
   ) port_res_bv (
     .clk       (clk),
+    .rst_n     (rst_n),
     .rst       (rst_port),
     .hold      (port_hold),
     .in_valid  (bv_out_valid),

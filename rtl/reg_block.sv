@@ -46,10 +46,19 @@ module reg_block #(
     end
   end
 
+  // the fields are taken with the first sample of a request and held until its access ends, because a hub may
+  // drop a request cut by reset while its table access is still waiting for the port
+  logic table_wait;
+  logic fields_open;
+
+  assign fields_open = ~request & ~table_wait;
+
   always_ff @(posedge clk) begin
-    write <= reg_write;
-    addr <= reg_addr;
-    wdata <= reg_wdata;
+    if (fields_open) begin
+      write <= reg_write;
+      addr <= reg_addr;
+      wdata <= reg_wdata;
+    end
     status_sample <= status;
   end
 
@@ -68,7 +77,6 @@ module reg_block #(
 
   // access control
   logic simple;
-  logic table_wait;
   logic wait_low;
   logic accept;
   logic simple_done;

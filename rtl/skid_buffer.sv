@@ -2,6 +2,7 @@ module skid_buffer #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             rst,
   input  logic             hold,
   input  logic             in_valid,
@@ -30,16 +31,24 @@ module skid_buffer #(
     if (rst | hold) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       if (main_load) begin
         main_valid <= spare_valid | accept;
         spare_valid <= 1'b0;
-        ready_q <= 1'b1;
       end else begin
         spare_valid <= spare_valid | accept;
-        ready_q <= ~(spare_valid | accept);
       end
+    end
+  end
+
+  // ready also samples the rst_n pin, one edge ahead of rst, so that no transfer completes after the first edge of reset
+  always_ff @(posedge clk) begin
+    if (~rst_n | rst | hold) begin
+      ready_q <= 1'b0;
+    end else if (main_load) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= ~(spare_valid | accept);
     end
   end
 
