@@ -307,25 +307,43 @@ module rate_est_tb;
     while (edge_count < target) @(negedge clk);
   endtask
 
+  // input transfers that complete at edge A are the last ones, and they are discarded
   function automatic bit dropped_edge(input longint e);
-    return e == reset_a || e == reset_a + 1;
+    return e == reset_a;
+  endfunction
+
+  function automatic string reset_text();
+    if (reset_b == NEVER) return $sformatf("reset %0d (A %0d, B not yet)", reset_number, reset_a);
+    return $sformatf("reset %0d (A %0d, B %0d)", reset_number, reset_a, reset_b);
   endfunction
 
   function automatic bit reset_span(input longint e);
     return e >= reset_a + 1 && e <= reset_b + 4;
   endfunction
 
-  // reset window
+  // reset window: input readies low from the cycle after edge A, results and reg_ack from the cycle after A+1
+  // the power-up reset is judged from edge 2 like every other output, since its edge A is edge 0
   always @(posedge clk) begin
-    if (edge_count >= reset_a + 2 && edge_count <= reset_b + 3) begin
+    string taken;
+    if (edge_count == reset_a + 1 && edge_count >= 2) begin
+      taken = "";
+      if (map_valid === 1'b1 && map_ready === 1'b1) taken = {taken, " map"};
+      if (pal_valid === 1'b1 && pal_ready === 1'b1) taken = {taken, " pal"};
+      if (bv_valid === 1'b1 && bv_ready === 1'b1) taken = {taken, " bv"};
+      if (taken != "")
+        fail($sformatf("input transfer completed at edge A+1 of %s:%s", reset_text(), taken));
+    end
+    if (edge_count >= reset_a + 1 && edge_count >= 2 && edge_count <= reset_b + 3) begin
       if (map_ready !== 1'b0 || pal_ready !== 1'b0 || bv_ready !== 1'b0)
-        fail($sformatf("input ready not low inside reset %0d (A %0d, B %0d): map %b pal %b bv %b",
-                       reset_number, reset_a, reset_b, map_ready, pal_ready, bv_ready));
+        fail($sformatf("input ready not low inside %s: map %b pal %b bv %b",
+                       reset_text(), map_ready, pal_ready, bv_ready));
+    end
+    if (edge_count >= reset_a + 2 && edge_count <= reset_b + 3) begin
       if (res_map_valid !== 1'b0 || res_color_valid !== 1'b0 || res_bv_valid !== 1'b0)
-        fail($sformatf("result valid not low inside reset %0d (A %0d, B %0d): map %b color %b bv %b",
-                       reset_number, reset_a, reset_b, res_map_valid, res_color_valid, res_bv_valid));
+        fail($sformatf("result valid not low inside %s: map %b color %b bv %b",
+                       reset_text(), res_map_valid, res_color_valid, res_bv_valid));
       if (reg_ack !== 1'b0)
-        fail($sformatf("reg_ack not low inside reset %0d (A %0d, B %0d)", reset_number, reset_a, reset_b));
+        fail($sformatf("reg_ack not low inside %s", reset_text()));
     end
     if (edge_count == reset_b + 4) begin
       if (map_ready !== 1'b1 || pal_ready !== 1'b1 || bv_ready !== 1'b1)
@@ -376,7 +394,7 @@ module rate_est_tb;
     if (edge_count >= 2 && !(edge_count >= reset_a + 2 && edge_count <= reset_b + 3)) begin
       if (reg_ack === 1'b1) begin
         if (reg_ack_last) fail("reg_ack high for two cycles in a row");
-        if (!reg_pending && !dropped_edge(edge_count)) fail("reg_ack without a pending request");
+        if (!reg_pending && edge_count != reset_a && edge_count != reset_a + 1) fail("reg_ack without a pending request");
         reg_pending = 0;
         reg_armed = 0;
         reg_ack_count++;
@@ -397,9 +415,11 @@ module rate_est_tb;
   end
 
   // register hub
-  bit port_idle = 0;
-  int table_wait_max = 0;
-  int table_accesses = 0;
+  bit     port_idle = 0;
+  int     table_wait_max = 0;
+  int     table_accesses = 0;
+  longint last_sample = 0;
+  int     last_wait = 0;
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, input int hold_after = 0);
@@ -420,6 +440,8 @@ module rate_est_tb;
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     wait_edges = int'(edge_count - 1 - sample);
+    last_sample = sample;
+    last_wait = wait_edges;
     repeat (hold_after + 1) @(negedge clk);
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -1292,6 +1314,52 @@ module rate_est_tb;
     bv_accept_at_b4 = -1;
   endtask
 
+  // resets taken with every input valid and ready in the cycle before edge A, and valid held after it
+  task automatic held_resets();
+    int low_cycles;
+    longint limit;
+    map_ptr = 0;
+    pal_ptr = 0;
+    bv_ptr = 0;
+    pal_repeat = pal_count > 0;
+    bv_repeat = bv_count > 0;
+    res_color_mode = 0;
+    start_streams();
+    for (int r = 0; r < 4; r++) begin
+      low_cycles = r == 1 ? 2 : (r == 3 ? 3 : 1);
+      repeat (20 + 7 * r) @(negedge clk);
+      limit = edge_count + 1000;
+      while (map_valid !== 1'b1 || map_ready !== 1'b1 || pal_valid !== 1'b1 || pal_ready !== 1'b1
+             || bv_valid !== 1'b1 || bv_ready !== 1'b1) begin
+        @(negedge clk);
+        if (edge_count > limit) fail("no cycle with every input valid and ready for a held reset");
+      end
+      rst_n = 1'b0;
+      reset_number++;
+      reset_a = edge_count;
+      reset_b = NEVER;
+      @(negedge clk);
+      if (map_valid !== 1'b1 || pal_valid !== 1'b1 || bv_valid !== 1'b1)
+        fail($sformatf("valid not held on every input after edge A of reset %0d: map %b pal %b bv %b",
+                       reset_number, map_valid, pal_valid, bv_valid));
+      if (low_cycles > 1) wait_edge(reset_a + low_cycles);
+      rst_n = 1'b1;
+      reset_b = edge_count;
+      wait_edge(reset_b + 5);
+      if (map_accept_at_b4 < 0 || pal_accept_at_b4 < 0 || bv_accept_at_b4 < 0)
+        fail($sformatf("held valid not taken at B+4 of reset %0d: map line %0d, palette line %0d, vector line %0d",
+                       reset_number, map_accept_at_b4, pal_accept_at_b4, bv_accept_at_b4));
+      $display("reset %0d with valid held: A %0d, B %0d, transfers at B+4: map line %0d, palette line %0d, vector line %0d",
+               reset_number, reset_a, reset_b, map_accept_at_b4, pal_accept_at_b4, bv_accept_at_b4);
+      map_accept_at_b4 = -1;
+      pal_accept_at_b4 = -1;
+      bv_accept_at_b4 = -1;
+    end
+    pal_repeat = 0;
+    bv_repeat = 0;
+    drain();
+  endtask
+
   task automatic run_reset();
     int target;
     res_map_mode = 0;
@@ -1318,6 +1386,7 @@ module rate_est_tb;
     if (map_results == 0) fail("no map result after the resets");
     $display("results: map %0d of %0d blocks, color %0d of %0d, vector %0d of %0d",
              map_results, block_count, pal_results, pal_count, bv_results, bv_count);
+    held_resets();
     check_idle_status();
   endtask
 
@@ -1378,6 +1447,159 @@ module rate_est_tb;
     if (map_window_open == NEVER || bv_window_open == NEVER) fail("register set 2 changed no table word or no vector cost");
     $display("table accesses %0d, longest acknowledge after edge t+%0d (limit t+%0d)",
              table_accesses, table_wait_max, TABLE_WAIT_LIMIT);
+    run_table_cuts();
+  endtask
+
+  // table accesses cut by reset
+  localparam int CUT_WRITE_WORD = 3;
+  localparam int CUT_READ_WORD = 20;
+  localparam int FOREIGN_WRITE_WORD = 52;
+  localparam int FOREIGN_READ_WORD = 79;
+  localparam logic [31:0] CUT_STAGED = 32'haff9_9438;
+  localparam logic [31:0] CUT_DATA = 32'h3c5a_0f96;
+  localparam logic [31:0] FOREIGN_DATA = 32'h4582_60de;
+
+  // every other table word and every vector cost keeps its value, and the cut word is written again
+  task automatic check_cut(input int cut_word, input string access);
+    logic [31:0] low;
+    logic [31:0] high;
+    string rule;
+    rule = "a cut read changes nothing";
+    if (cut_word >= 0) rule = "only the written word may change";
+    for (int w = 0; w < TABLE_WORDS; w++) begin
+      reg_access(1'b0, 12'h100 + 2 * w, 32'h0, low);
+      reg_access(1'b0, 12'h100 + 2 * w + 1, 32'h0, high);
+      if (w != cut_word && table_known[w] && {high, low} !== table_shadow[w])
+        fail($sformatf("table word %0d reads %h_%h after reset %0d cut the %s, expected %h_%h (%s)",
+                       w, high, low, reset_number, access, table_shadow[w][63:32], table_shadow[w][31:0], rule));
+    end
+    for (int i = 0; i < VCOST_WORDS; i++) begin
+      if (vcost_known[i])
+        reg_read_check(12'h200 + i, vcost_visible(i, vcost_shadow[i]), $sformatf("VCOST[%0d] after reset %0d cut the %s", i, reset_number, access));
+    end
+    if (cut_word >= 0) begin
+      reg_write_word(12'h100 + 2 * cut_word, table_shadow[cut_word][31:0]);
+      reg_write_word(12'h100 + 2 * cut_word + 1, table_shadow[cut_word][63:32]);
+      reg_read_check(12'h100 + 2 * cut_word, table_shadow[cut_word][31:0], $sformatf("TABLE_LO[%0d] written again", cut_word));
+      reg_read_check(12'h100 + 2 * cut_word + 1, table_shadow[cut_word][63:32], $sformatf("TABLE_HI[%0d] written again", cut_word));
+    end
+  endtask
+
+  // the request is held up to edge A, then the hub drops it and drives another word's address and data
+  task automatic cut_access(input bit write, input longint first_sample, input int reset_offset);
+    int word;
+    int foreign;
+    string access;
+    word = write ? CUT_WRITE_WORD : CUT_READ_WORD;
+    foreign = write ? FOREIGN_WRITE_WORD : FOREIGN_READ_WORD;
+    access = "read";
+    if (write) access = "write";
+    access = $sformatf("%s of TABLE_HI[%0d] first sampled at edge %0d", access, word, first_sample);
+    wait_edge(first_sample);
+    if (edge_count != first_sample) fail($sformatf("testbench missed edge %0d for the cut %s", first_sample, access));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = 12'h100 + 2 * word + 1;
+    reg_wdata = write ? CUT_DATA : 32'h0;
+    wait_edge(first_sample + reset_offset);
+    rst_n = 1'b0;
+    reset_number++;
+    reset_a = edge_count;
+    reset_b = NEVER;
+    map_on = 0;
+    @(negedge clk);
+    reg_req = 1'b0;
+    reg_write = 1'b1;
+    reg_addr = 12'h100 + 2 * foreign + 1;
+    reg_wdata = FOREIGN_DATA;
+    rst_n = 1'b1;
+    reset_b = edge_count;
+    wait_edge(reset_b + 8);
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    port_idle = 1;
+    $display("reset %0d cuts the %s at t+%0d (A %0d, B %0d), bus then names TABLE_HI[%0d]",
+             reset_number, access, reset_offset, reset_a, reset_b, foreign);
+    check_cut(write ? word : -1, access);
+  endtask
+
+  // under a 4x4 stream a table access is granted at step 11 of a costing, two edges before its acknowledge
+  longint probe_grant = 0;
+  int     probe_wait = 0;
+  int     cut_gap = 0;
+  int     cut_wait = 0;
+
+  task automatic table_probe(input longint first_sample);
+    wait_edge(first_sample - 1);
+    if (edge_count != first_sample - 1) fail($sformatf("testbench missed edge %0d for a table probe", first_sample));
+    reg_read_check(12'h100 + 2 * CUT_READ_WORD + 1, table_shadow[CUT_READ_WORD][63:32],
+                   $sformatf("TABLE_HI[%0d] during the 4x4 stream", CUT_READ_WORD));
+    probe_wait = last_wait;
+    probe_grant = last_sample + last_wait - 2;
+  endtask
+
+  task automatic stream_cut(input bit write, input int before_grant);
+    int warm;
+    port_idle = 0;
+    map_on = 1;
+    warm = map_results + 4;
+    while (map_results < warm) begin
+      @(posedge clk);
+      if (map_ptr >= map_count) fail("map stream ends before a cut table access");
+    end
+    reg_write_word(12'h100 + 2 * CUT_WRITE_WORD, CUT_STAGED);
+    table_probe(edge_count + 2);
+    if (probe_wait <= TABLE_IDLE_WAIT)
+      fail($sformatf("table read during the 4x4 stream acknowledged after edge t+%0d, so the port was idle", probe_wait));
+
+    // the gap after a grant that gives the longest wait is found once
+    if (cut_gap == 0) begin
+      for (int gap = 6; gap <= 6 + COSTING_CYCLES; gap++) begin
+        table_probe(probe_grant + gap);
+        if (probe_wait > cut_wait) begin
+          cut_wait = probe_wait;
+          cut_gap = gap;
+        end
+      end
+      $display("table reads first sampled %0d edges after the last grant wait longest, to edge t+%0d", cut_gap, cut_wait);
+    end
+    for (int i = 0; i < 2; i++) begin
+      table_probe(probe_grant + cut_gap);
+      if (probe_wait != cut_wait)
+        fail($sformatf("table read %0d edges after a grant acknowledged after edge t+%0d, earlier t+%0d", cut_gap, probe_wait, cut_wait));
+    end
+    cut_access(write, probe_grant + cut_gap, cut_wait - 2 - before_grant);
+  endtask
+
+  task automatic run_table_cuts();
+    int warm;
+    map_records.delete();
+    bv_records.delete();
+
+    // port idle, edge A at t+1
+    reg_write_word(12'h100 + 2 * CUT_WRITE_WORD, CUT_STAGED);
+    cut_access(1'b1, edge_count + 2, 1);
+    cut_access(1'b0, edge_count + 2, 1);
+
+    // behind a continuous 4x4 stream, edge A one and two edges before the grant
+    map_ptr = 0;
+    stream_cut(1'b1, 1);
+    stream_cut(1'b0, 1);
+    stream_cut(1'b1, 2);
+    stream_cut(1'b0, 2);
+
+    // the stream stops after the last group of a block, so that no block is left open
+    start_streams();
+    warm = map_results + 4;
+    while (map_results < warm) @(posedge clk);
+    @(negedge clk);
+    while (map_valid !== 1'b1 || !(map_line + 1 >= map_count || map_mem[map_line + 1][MAP_W-1])) @(negedge clk);
+    map_on = 0;
+    drain();
+    check_records();
+    check_register_readback();
+    check_idle_status();
   endtask
 
   // run selection
