@@ -77,10 +77,15 @@ test or run that covers it.
        ``map_ready`` stays high for the first cycles of reset, and a
        closed clock gate could hide control registers from reset.
      - medium
-     - Port handshake registers clear from the entry register, the
-       exact window and the fate of transfers in it are specified, and
-       every coarse gate is held open during reset.
-     - ``bench run reset``, reset four-state simulation
+     - Port handshake registers clear from the entry register, and
+       each port's ready register also samples ``rst_n``, so the input
+       readies fall at edge A and no transfer completes at A+1. The
+       register block holds a request's fields from its first sample, so
+       an access cut by reset touches no other word. The exact window and
+       the fate of transfers in it are specified, and every coarse gate
+       is held open during reset.
+     - ``bench run reset``, ``bench run tables``, reset four-state
+       simulation
    * - R9
      - The bottom superblock row of a 1080p frame codes a 64x56 luma map,
        which 3-bit size codes cannot describe.

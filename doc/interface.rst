@@ -399,9 +399,10 @@ low sample (B at A+1) is a complete reset.
 ======================  =====================================================
 edge                    ports
 ======================  =====================================================
-A                       first edge whose input transfers are discarded
-A+1                     every ready, valid and ``reg_ack`` low from here
-                        until ready rises again
+A                       last edge at which an input transfer can complete,
+                        and it is discarded; ``map_ready``, ``pal_ready``
+                        and ``bv_ready`` low from here
+A+1                     every result valid and ``reg_ack`` low from here
 B+3                     ``map_ready``, ``pal_ready``, ``bv_ready`` high
 B+4                     first input transfer can complete, first register
                         request can be sampled
@@ -410,16 +411,19 @@ B+4                     first input transfer can complete, first register
 When ``rst_n`` is sampled low again before edge B+3, the ports stay held
 until edge B+3 of the later reset.
 
-- Input transfers that complete at edge A or A+1 are discarded. They give
-  no result, and a map group taken then does not count.
+- An input transfer that completes at edge A is discarded. It gives no
+  result, and a map group taken then does not count. No input transfer
+  completes from edge A+1 to edge B+3.
 - A result presented in the cycle between edges A and A+1 may still be
   taken at edge A+1, and it is then a valid result. Every result not
   taken by edge A+1 is lost.
 - A register access whose ``reg_ack`` is seen at edge A+1 or earlier
   has taken effect. Any other request that was sampled before reset may
-  or may not take effect. A reset in the middle of a table word write
-  (between the two halves, or before ``reg_ack`` of ``TABLE_HI``) leaves
-  that word undefined.
+  or may not take effect, with the fields of its first sample. The hub
+  may drop such a request, together with its fields, from edge A on. A
+  reset in the middle of a table word write (between the two halves, or
+  before ``reg_ack`` of ``TABLE_HI``) leaves that word undefined. No other
+  word changes, and a cut read changes nothing.
 - Cost tables, vector cost registers and the staging register keep their
   contents through reset. A ``TABLE_HI`` write after a reset writes the
   half staged before it.

@@ -404,6 +404,11 @@ access always goes before the next costing, which then starts one cycle
 later. A costing therefore never sees a table write in its middle, and
 every block is costed with one table.
 
+The register block takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` at
+a request's first sample and holds them until its access ends. A table
+access that waits for the port, or that a reset cuts while it waits,
+therefore writes or reads only the word that the request named.
+
 Palette and vector pipelines
 ----------------------------
 
@@ -552,7 +557,9 @@ active low. It is registered on entry (``rst_entry``), then by one level
 (``rst_l1``) and one register per unit group (``rst_unit``). The port
 skid buffers and the register port's handshake registers clear from the
 entry register, and ``port_hold`` (the OR of the entry register and a unit
-reset register) holds every ready, valid and ``reg_ack`` output low.
+reset register) holds every ready, valid and ``reg_ack`` output low. The
+ready register of each skid buffer also samples ``rst_n`` itself, so the
+input readies fall at edge A, one edge ahead of the entry register.
 
 Edge A is the first rising edge of ``clk`` that samples ``rst_n`` low, and
 edge B the first that samples it high again.
@@ -560,9 +567,10 @@ edge B the first that samples it high again.
 =======  =====================================================
 edge     state after the edge
 =======  =====================================================
-A        ``rst_entry`` high, ``port_hold`` high
-A+1      every ready, valid and ``reg_ack`` output low, port
-         skid buffers and register port handshake cleared
+A        ``rst_entry`` high, ``port_hold`` high, input ready
+         outputs low
+A+1      every valid and ``reg_ack`` output low, port skid
+         buffers and register port handshake cleared
 A+2      ``rst_unit`` high, so unit control registers take
          their reset values at every edge from A+3 to B+2
 B        ``rst_entry`` low
@@ -574,7 +582,7 @@ B+4      first transfer can complete, first register request
 
 The port hold is the OR of the entry register, the first tree level and
 one unit copy, so even a single low sample of ``rst_n`` holds every port
-until the units have been reset. Transfers that complete at edge A or A+1 are discarded. They give no
+until the units have been reset. Transfers that complete at edge A are discarded. They give no
 result, and a map group taken then does not count. A result still held
 inside the block after edge A+1 is lost. After reset the writer discards
 map groups until one carries the first-group bit. Unit control registers
@@ -1020,6 +1028,15 @@ block takes the change into its RTL, as a later revision of a block does
 with an ECO's change. The RTL is frozen again at commit eec551f, whose
 synthesis gives 68,074 cells, 12,985 of them flip-flops and 22 clock gates (synthesis report
 of run record 27). The outline stays at die 150.174 x 225.261 um.
+
+The freeze was reopened a third time for the reset behaviour at the ports
+(Reset), and for nothing else. Each port's ready register also samples
+``rst_n``, so that no input transfer completes after edge A, and the
+register block holds a request's fields from its first sample, so that a
+table access cut by reset names no other word. The RTL is frozen again at
+commit cec01fe, whose synthesis gives 68,271 cells, 12,985 of them
+flip-flops and 22 clock gates. The outline stays at die 150.174 x 225.261
+um.
 
 Build repeatability
 ===================
