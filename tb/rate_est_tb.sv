@@ -322,10 +322,9 @@ module rate_est_tb;
   endfunction
 
   // reset window: input readies low from the cycle after edge A, results and reg_ack from the cycle after A+1
-  // the power-up reset is judged from edge 2 like every other output, since its edge A is edge 0
   always @(posedge clk) begin
     string taken;
-    if (edge_count == reset_a + 1 && edge_count >= 2) begin
+    if (edge_count == reset_a + 1) begin
       taken = "";
       if (map_valid === 1'b1 && map_ready === 1'b1) taken = {taken, " map"};
       if (pal_valid === 1'b1 && pal_ready === 1'b1) taken = {taken, " pal"};
@@ -333,7 +332,7 @@ module rate_est_tb;
       if (taken != "")
         fail($sformatf("input transfer completed at edge A+1 of %s:%s", reset_text(), taken));
     end
-    if (edge_count >= reset_a + 1 && edge_count >= 2 && edge_count <= reset_b + 3) begin
+    if (edge_count >= reset_a + 1 && edge_count <= reset_b + 3) begin
       if (map_ready !== 1'b0 || pal_ready !== 1'b0 || bv_ready !== 1'b0)
         fail($sformatf("input ready not low inside %s: map %b pal %b bv %b",
                        reset_text(), map_ready, pal_ready, bv_ready));
