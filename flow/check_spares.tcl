@@ -230,10 +230,14 @@ foreach group [dict keys $groups] {
     set side [lindex [dict get $members $member] 1]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
+      set pin [$mterm getName]
       if {[$mterm getSigType] in {POWER GROUND}} {
+        set supply [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+          violation supply "$name/$pin not on $supply"
+        }
         continue
       }
-      set pin [$mterm getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
       if {$side eq ""} {

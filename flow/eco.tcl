@@ -74,7 +74,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # One pass repairs what misses on the current extraction and, after any change, routes the block again.
 # Setup keeps 20 ps: on run 22 the reroute after three hold buffers took 16.4 ps from u_regs.reg_rdata[25] and
 # 33 ps from reg_rdata[2], whose paths share the 66-load read select net5808, by longer wires to its far loads.
-# Hold keeps 2 ps against the reroute's change on short paths; run 22's sign-off missed hold by 0.75 ps at most.
+# Hold keeps 5 ps, the sign-off goal of 3.5 ps and 1.5 ps for the reroute's change on short paths. At 2 ps,
+# the routed block of the present RTL kept 2.6 ps on a cost table's write data and the stage repaired nothing.
 proc eco_pass {pass} {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -94,7 +95,7 @@ proc eco_pass {pass} {
     puts "ECO pass $pass: setup repair stopped: $message"
   }
   unset_dont_use {HB*xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set_dont_use {HB*xp67_ASAP7_75t_L}
   puts "ECO pass $pass repair: [expr {[clock seconds] - $::start}] s"
 
@@ -166,13 +167,14 @@ proc write_final {} {
 # A pass runs when the extraction misses the margins that the repair keeps. The database is written before
 # each extraction, which drops the router's patches from the database it reads: with the first pass's
 # extraction ahead of the write, run 22's database had 19,827 Min_Area markers on M2 at sign-off. A second
-# pass, on the first pass's own extraction, repairs what its route left and routes the block again.
-if {[sta::worst_slack -max] < 20 || [sta::worst_slack -min] < 2} {
+# pass, on the first pass's own extraction, repairs what its route left below the sign-off goals (setup
+# 8.5 ps, hold 3.5 ps) and routes the block again.
+if {[sta::worst_slack -max] < 20 || [sta::worst_slack -min] < 5} {
   eco_pass 1
   write_final
   extract 6_final
   puts [format "after ECO pass 1: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  if {[sta::worst_slack -max] < 8.5 || [sta::worst_slack -min] < 3.5} {
     timing_report $build/7_eco_pass1.rpt
     remove_fillers
     eco_pass 2

@@ -354,6 +354,7 @@ foreach index $chosen {
 set sites [lsort -real -index 1 [lsort -real -index 0 $sites]]
 
 set clock_net [[$block findBTerm clk] getNet]
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
 set group 0
 foreach site $sites {
   lassign $site x y
@@ -380,7 +381,9 @@ foreach site $sites {
       set tie [expr {$name in $tied_high ? $high : $low}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
+        # supplies by hand, since global_connect skips a dont_touch instance
         if {[$mterm getSigType] in {POWER GROUND}} {
+          $iterm connect [dict get $supplies [$mterm getSigType]]
           continue
         }
         switch -glob -- "$function [$mterm getName] [$mterm getIoType]" {
