@@ -384,7 +384,7 @@ Functional change 1
 
 Functional change 1 gives an unused candidate slot (palette size code 7)
 the largest cost. Release 1.3 made it as an ECO on release 1.2's routed
-database, and from release 1.4 it is part of the RTL (specification,
+database, and on main it is part of the RTL (specification,
 section Unused candidate slots). The plan of release 1.3's change (the
 rule, the pipeline and the netlist change) was reviewed before the
 netlist was changed, by working cases through the specification, the RTL
@@ -552,7 +552,7 @@ written, so a fault whose cover is a later stage is listed as open there.
        the flow, they would change the database that an older release's
        scripts rebuild.
      - medium
-     - Spares come with release 1.4, rebuilt from RTL. Releases 1.3 and
+     - Spares come with main's block, rebuilt from RTL. Releases 1.3 and
        1.2 are rebuilt from their own commits, whose flows have none.
      - README, releases
    * - S8

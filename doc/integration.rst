@@ -15,9 +15,11 @@ block.
 
 Release 1.3 is release 1.2's block with functional change 1 made on its
 routed database (section Release 1.3 below, and the specification's
-section Unused candidate slots). From release 1.4 the change is part of
-the RTL and the block is built again from it. These notes have not yet
-been restated from a release 1.4 build. The figures below were measured
+section Unused candidate slots). On main the change is part of the RTL
+and the block is built again from it, with spare cells and the reset
+repair at the ports, in which ``rst_n`` also loads the ready register of
+each port (the interface specification, section Reset). These notes have
+not yet been restated from a build of main. The figures below were measured
 on the changed block of run 25 (commit bdb20b0), whose database, netlist
 and layout the release 1.3 run (run 26, commit 38cf2a5) built again from
 a clean clone, and each table names its run in its title. They were read

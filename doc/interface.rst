@@ -512,8 +512,8 @@ specification's Function section, never rejected.
    * - Palette size code 7 (map tag or ``pal_size``)
      - The slot is unused, and its map field or color cost is 2^24 - 1.
        The map is still written and walked, and its table reads still
-       take place. The rule is in the RTL from release 1.4 and was made
-       by an ECO in release 1.3. Releases 1.1 and 1.2 cost the slot by
+       take place. The rule is in the RTL on main and was made by an ECO
+       in release 1.3. Releases 1.1 and 1.2 cost the slot by
        the formulas with n = 9.
    * - An index at or above the palette size
      - The pixel takes the rank and context that the ordering rule gives

@@ -872,7 +872,9 @@ Placement. Groups are placed after global placement, so that they follow
 the logic where the placer put it. A greedy cover picks group sites from
 a 2 um grid of the standard-cell area, each time the site that reaches
 the most logic cells not yet reached, until every placed logic cell has
-the outline of some complete group within 25 um of its center. A cell of
+the outline of some complete group within 25 um of its center. Each block
+pin off the port strip counts as a cell too, since the scan stitcher and
+the clock tree place buffers at those pins after the cover. A cell of
 a result unit counts as reached only within 16 um, so groups are denser in the index cost, color
 cost and vector cost units and their result queues, where a later change
 is most likely. A result unit's area is taken from its registers, which
@@ -889,7 +891,9 @@ strip cells beside the bank rows are reached by groups at the west edge
 of bank 0's channels.
 
 Protection. Every spare cell is fixed. The logic cells and tie cells
-are dont_touch from their creation. The flip-flop's clock pin is
+are dont_touch from their creation, and their supply pins are connected
+to VDD and VSS as they are created, because ``global_connect`` skips a
+dont_touch instance. The flip-flop's clock pin is
 connected to ``clk`` before the clock tree, so the tree builder puts it on
 the leaf of its ungated neighbours and balances it with them. It is
 made dont_touch right after the tree is built, because a dont_touch
@@ -904,8 +908,8 @@ Check. The spare check reads the placed and the routed database. It fails
 unless every group is complete and named as above, every placed logic
 cell has the outline of a complete group within 25 um, every spare input is on its
 group's tie net within the fan-out limit, every spare output is
-unconnected, every spare cell is fixed and dont_touch (a flip-flop from the
-clock tree on), and (on the routed
+unconnected, every spare supply pin is on VDD or VSS, every spare cell is
+fixed and dont_touch (a flip-flop from the clock tree on), and (on the routed
 database) every spare flip-flop is clocked from a clock buffer of the
 ungated tree and is on no scan chain.
 
@@ -1361,8 +1365,7 @@ release 1.3, as an ECO on release 1.2's routed database, while the RTL
 and flow scripts of release 1.2 stayed frozen. The ECO added 126 cells on
 filler sites, among them the six unused-slot flags as scan flip-flops
 in the nearest chains, moved no cell and routed the touched nets again.
-From release 1.4 the rule is part of the RTL, and make builds the block
-from it.
+On main the rule is part of the RTL, and make builds the block from it.
 The testbench's ``unused`` run takes the back-pressure procedure on
 unused slots in every map position, in every combination and in blocks
 back to back, and on size-7 color transfers among ordinary ones. Release

@@ -212,7 +212,7 @@ Records of each run are beside this table.
      - 0 router violations; sign-off DRC passes
      - 11,374
    * - 27 spares placement
-     - main, ahead of release 1.4
+     - bf539b7
      - 3
      - placement (CI mode) with 67 spare groups
      - not timed
@@ -221,6 +221,26 @@ Records of each run are beside this table.
      - not routed
      - not routed
      - 11,135 (placement report: 17,836 less 6,701 of macros, taps in)
+   * - 28 spares routed
+     - RTL eec551f, flow a9d29f3
+     - 3
+     - GDS, views, sign-off run (fails grid, ir and the hold goal)
+     - +25.2 (sign-off, func SS)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,476
+   * - 29 main signed off
+     - d08e256
+     - 3
+     - GDS, views, sign-off run (recording, clean clone)
+     - +22.9 (sign-off, func SS)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 11,489
 
 Cell areas that are not read directly from a record are derived from it as
 follows. Run 04 placed its cells at 54.44% of the 148.176 x 223.290 um

@@ -48,7 +48,7 @@ max = 123
 figure = "ir_drop_pct"
 max = 2.669
 
-# release 1.4 keeps the margins of release 1.3 (+10.485 ps setup, +5.47 ps hold) within 2 ps
+# main keeps the margins of release 1.3 (+10.485 ps setup, +5.47 ps hold) within 2 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0085

@@ -1,6 +1,6 @@
 # Functional change 1 as an ECO
 
-These files made functional change 1 (the specification's Unused candidate slots section) on release 1.2's routed database for release 1.3. From release 1.4 the change is in the RTL and the layout is built from it, so nothing here runs in the build or in CI.
+These files made functional change 1 (the specification's Unused candidate slots section) on release 1.2's routed database for release 1.3. On main the change is in the RTL and the layout is built from it, so nothing here runs in the build or in CI.
 
 They run at commit 38cf2a5, where `make change1-signoff` applies `eco1.patch` to a copy of the RTL and model, plans the netlist change with `change1_plan.py`, makes it on the routed database with `change1.tcl`, and signs off the changed block with `rate_est_eco1.toml`, which stands at signoff/rate_est_eco1.toml in that commit. Every file equals its copy at 38cf2a5.
 
