@@ -399,9 +399,9 @@ low sample (B at A+1) is a complete reset.
 ======================  =====================================================
 edge                    ports
 ======================  =====================================================
-A                       last edge at which an input transfer can complete,
-                        and it is discarded; ``map_ready``, ``pal_ready``
-                        and ``bv_ready`` low from here
+A                       ``map_ready``, ``pal_ready`` and ``bv_ready`` low
+                        from here, so the input transfers that complete at
+                        this edge are the last, and they are discarded
 A+1                     every result valid and ``reg_ack`` low from here
 B+3                     ``map_ready``, ``pal_ready``, ``bv_ready`` high
 B+4                     first input transfer can complete, first register
