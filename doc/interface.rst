@@ -408,7 +408,7 @@ B+4                     first input transfer can complete, first register
                         request can be sampled
 ======================  =====================================================
 
-When ``rst_n`` is sampled low again before edge B+3, the ports stay held
+When ``rst_n`` is sampled low again at or before edge B+3, the ports stay held
 until edge B+3 of the later reset.
 
 - An input transfer that completes at edge A is discarded. It gives no
